@@ -1,0 +1,25 @@
+# Tile: 16 identical instances of the reduction tile
+kind = "block"
+kit = "asap7"
+cells = 48000              # twice the estimate of 24,000 cells per tile
+
+# CLOCKS
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.889          # 1.125 GHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0           # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.027]
+
+# POWER AND LAYERS
+[limits]
+ir_drop_pct = 1.0          # tile share of the 3% per rail; the top holds 2%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
