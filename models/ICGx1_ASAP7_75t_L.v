@@ -1,0 +1,20 @@
+// Simulation model of the kit's LVT clock gate, from its Liberty function.
+module ICGx1_ASAP7_75t_L (
+  output GCLK,
+  input  CLK,
+  input  ENA,
+  input  SE
+);
+
+  reg enable_latch;
+
+  // The latch is open while CLK is low, so the enable is held through the high phase.
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
