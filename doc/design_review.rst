@@ -1,0 +1,94 @@
+Design review
+=============
+
+Findings R1 to R12 come from the review of the plan before design work and S1 to S4 from a second review of it, and each fix below is part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - R1
+     - The LLR shift was looked up by page at stage 12, ten cycles after the page was fixed at stage 2. After a swap from page 0 to 1 and its B, a SHIFT write to page 0 reached page-0 symbols still in flight, which then took the new shift with the old tables (d = 21 gives 5 with s = 2 and 3 with s = 3).
+     - serious
+     - The 3-bit shift value is taken with the page and the gains at stage 2 and carried to the LLR stage. Nothing is looked up by page after stage 2.
+     - bench run: page swap under sustained traffic, followed at once by shift, gain and row writes to the page just left, all LLRs checked against the model
+   * - R2
+     - B could be returned before a table row write reached the macro. With a row write, its B and then a swap, the first read of the new page could come before the macro write and return the stale row.
+     - serious
+     - Every B is returned only after its write has taken effect, and for ``CTRL.PAGE`` after the last table read of the old page.
+     - bench run: page swap, with the row write issued in the first cycle that B allows and the swap right after it
+   * - R3
+     - An AXI reset in traffic reset ``CTRL.PAGE``, the gains and the shifts under symbols in flight. With page 1 at g = 200 and s = 3, a sample quantized one cycle later read the page-1 table with g = 32.
+     - serious
+     - The configuration registers are in the core domain and only the core reset resets them. The AXI reset returns only the slave and the table write port to idle.
+     - bench run: AXI reset in mid-traffic and in mid-transaction, with LLRs unchanged and the first access after the reset served
+   * - R4
+     - A point-map write during traffic was unspecified, and the label could be read a stage after the levels, so a symbol could combine old levels with a new label, which no model produces.
+     - serious
+     - Levels and label are read once, at stage 6, and the label is carried on. The write takes effect at a fixed cycle counted from its issue edge.
+     - bench run: point-map writes under sustained traffic, LLRs checked on both sides of that cycle
+   * - R5
+     - The plan clamped after the sign, which gives -32 for label bit 1 and +31 for label bit 0 on the same distances, while the requirements order saturation before the sign.
+     - serious
+     - The magnitude saturates at 31 and is then signed, so LLRs lie in -31 to 31.
+     - bench directed case: d = 40, s = 0, with label bit 0 and with label bit 1
+   * - R6
+     - Spines of 30 um give 1,093 horizontal tracks on M4 and M6, about 820 after derate, against about 770 wires at the cut beside column 2 plus local wiring and straps. Global routing would overflow.
+     - serious
+     - Spines are 45 um tall (1,640 tracks, 1,230 after derate, 63% used), and the outline is recomputed to about 444 x 318 um (ratio 1.40).
+     - top global route, with overflow and congestion map recorded in runs/
+   * - R7
+     - A top register rank captured all 3,136 tile result bits before any merge. It was half of the top's 6,200 flops and about 1,140 um\ :sup:`2` of scan flops, and every bit had a hold-critical short path.
+     - serious
+     - The rank is removed. The tile output register feeds two merges and then the stage 9 register (about 600 ps), and the latency falls to 13 cycles.
+     - placed timing of the stage 8 to 9 paths at SS and FF, top cell count at first synthesis
+   * - R8
+     - With 100 ps of skew at the tile boundary, the short tile-to-top paths at the fast corner miss hold by about 73 ps on each of 3,136 bits (about 15,700 buffers), and the table bus to the nearest tiles by about 33 ps.
+     - serious
+     - The clock is designed to 30 ps at the tile boundary at both corners, and the top's tree is balanced to the tile's insertion delay from its Liberty. The requirement stays at 100 ps.
+     - skew across the hierarchy from flat timing at SS and FF, hold buffer count of each run in runs/
+   * - R9
+     - The tile port had no byte enables, so a POINT write with ``axi_wstrb`` = 4'b0100 cleared the levels.
+     - minor
+     - The tile takes ``cfg_wstrb[2:0]``.
+     - bench directed case: POINT writes with partial strobes, read back
+   * - R10
+     - The plan mirrored rows 2 and 3, which leaves the pins of row 4 on the die edge.
+     - minor
+     - The tile's own pin edge is south, and rows 2 and 4 are mirrored (MX).
+     - floorplan check in CI that each tile's pin edge faces its spine
+   * - R11
+     - The kit's simulation model of the table macro has one clock and no mask and ORs writes into the row, unlike its LEF and Liberty, so a page rewrite would be wrong in simulation.
+     - minor
+     - The SRAM wrapper comes with a model of ours written from the Liberty pins. Macro timing rests on a typical-only view and is marked as an estimate.
+     - bench on RTL and netlists with that model, including a page rewrite with changed values
+   * - R12
+     - A column of four macros (134.4 um) is taller than the 120 um between spines A and B.
+     - minor
+     - The columns reach into the spine junctions, or the macros go in a 2 x 2 block on each side of the middle channel.
+     - top floorplan picture and macro placement check in CI
+   * - S1
+     - The top's static IR-drop run could leave out the current of the 16 tiles (about 384,000 of 402,000 cells). Both levels could then pass at 1% and 2% while the real drop is several times 3%.
+     - serious
+     - The top's run loads each tile instance with that tile's power from its own workload run, drawn at its M6 supply pins.
+     - top IR-drop run (not built yet)
+   * - S2
+     - A core reset of one core cycle between two ``axi_clk`` edges could lose a register write that was answered OKAY, or let a TABLE write checked while page 1 was active land after the reset had made page 0 active.
+     - serious
+     - An access is judged at its executing core edge H+1, where a sampled reset gives SLVERR and no change. A TABLE write is cancelled unless its row's page is idle and the core is out of reset at H+1.
+     - bench run: core reset, with one-cycle resets on both core phases
+   * - S3
+     - The AXI ready outputs must fall in the first cycle of an AXI reset, so they are gated by ``axi_rst_n`` without a register. The locked port entry ``axi_*`` gives ``axi_rst_n`` an 890 ps input budget where the resets should have 445 ps (half the core period), and 890 + 890 + 27 ps is more than the 1778 ps period.
+     - serious
+     - The combinational gating is specified, and the reset's budget is 445 ps in the constraints. The difference from the locked entry stands as an open item until the limits are corrected.
+     - bench run: AXI reset, and the sign-off timing check
+   * - S4
+     - The outcome of a write already accepted when an AXI reset arrives was undefined.
+     - minor
+     - A write whose address and data were both accepted before the reset completes once, without a response. A half-accepted write is discarded.
+     - bench run: AXI reset, for each register kind

@@ -1,0 +1,476 @@
+Turquoise-SDM slice specification
+=================================
+
+The slice is the soft demapper for one share of a dual-polarization coherent line. In every core cycle it takes two 4D symbols, quantizes their components, looks up partial distances in double-buffered tables, finds the nearest of 256 constellation points together with the counter-minimum of each label bit, and delivers 16 six-bit LLRs. It runs at 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C) in ASAP7, so it sustains 2.25 G symbols/s. The chip carries 60 slices for one line.
+
+We harden the slice in two levels:
+
+- ``sdm_tile`` holds 16 constellation points, forms their distances and reduces them to one result per lane. The slice has 16 instances, ``g_tile[t].u_tile`` for t = 0 to 15.
+- ``sdm_slice`` is the top. It holds the register port, the quantizers, eight table macros (``fakeregfile_128x64``), the reduction across tiles, the LLR stage and two register ranks of the neighbouring equalizer slice's 512-bit decision-feedback bus.
+
+The size parameter is ``LANES`` in ``sdm_pkg``, planned at 2 and allowed from 1 to 3. Widths here are for two lanes. Each lane adds one symbol per cycle, four table macros, 256 bits of table bus and 98 bits of tile result. The first estimate is 24,000 cells per tile and 18,000 of the top's own (the pass-through flops included), about 402,000 placed cells in all, with 65,536 SRAM bits.
+
+The ports, the register map and the timing of each access are given in the interface document (doc/interface.rst), which is the reference for verification.
+
+
+Function
+--------
+
+The function is bit-exact to the reference model in tb/.
+
+Symbols
+~~~~~~~
+
+Each lane carries one symbol per cycle. Its components are numbered c = 0 (X I), 1 (X Q), 2 (Y I) and 3 (Y Q), and component c of lane l is ``in_data[32*l + 8*c +: 8]``, an 8-bit two's complement value. One ``in_valid`` qualifies both lanes. There is no backpressure.
+
+Quantizer
+~~~~~~~~~
+
+There is one quantizer for each lane and component. With x the signed component and g the unsigned 8-bit gain of component c in the symbol's page::
+
+   bin = clamp(((x * g + 64) >>> 7) + 32, 0, 63)
+
+The gain is a scale of g/128, and its reset value 32 gives 1/4. The product and the sum are signed and fit in 16 bits. Because the shift is arithmetic, the rounding is half up for both signs. The two lanes share the four gains of a page.
+
+Tables
+~~~~~~
+
+Table macro i = 4*l + c serves component c of lane l. It is a 128 x 64 macro with one read port on ``core_clk`` and one write port on ``axi_clk``. Row ``{page, bin}`` (the page is address bit 6) holds eight 8-bit entries, level k (0 to 7) in bits 8k+7:8k. An entry is the scaled squared distance from that bin to amplitude level k of the component, with the noise variance folded in by firmware. Eight macros of 8,192 bits give the 65,536 SRAM bits.
+
+Points and distances
+~~~~~~~~~~~~~~~~~~~~
+
+Point p (0 to 255) lives in tile p[7:4], slot p[3:0]. Its register holds four 3-bit level indices, component c in bits 3c+2:3c, and an 8-bit label in bits 19:12. Its distance in lane l is the sum of four table entries::
+
+   D[l][p] = T[l][0][bin0][lev0] + T[l][1][bin1][lev1] + T[l][2][bin2][lev2] + T[l][3][bin3][lev3]
+
+with bin\ :sub:`c` the quantized component c of the lane, lev\ :sub:`c` the point's level of component c, and T[l][c][b][k] entry k of row {page, b} of macro 4l + c. Four 8-bit entries sum to at most 1020, which fits in 10 bits.
+
+Results and merge
+~~~~~~~~~~~~~~~~~
+
+A result describes a set of points in one lane:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - Field
+     - Width
+     - Bits
+     - Value
+   * - m
+     - 10
+     - 9:0
+     - the least distance in the set
+   * - L
+     - 8
+     - 17:10
+     - the label of the point with the least ``{distance, label}``, so a tie on distance goes to the lower label
+   * - c[k], k = 0 to 7
+     - 10 each
+     - 18+10k +: 10
+     - the least distance among points whose label bit k differs from L[k], or 1023 if there is none
+
+The code 1023 marks an empty set because no real distance exceeds 1020. A single point is the result (D, label, all c[k] = 1023), and one result packs into 98 bits.
+
+Two results a and b merge into the result of their union. Result a wins if ``{m_a, L_a} < {m_b, L_b}`` in an 18-bit unsigned compare, and otherwise b wins. With a winning::
+
+   m    = m_a
+   L    = L_a
+   c[k] = min(c_a[k], L_a[k] == L_b[k] ? c_b[k] : m_b)
+
+and the same with a and b exchanged when b wins. Where the labels differ in bit k, the winner of b is the nearest point of b on the far side of bit k, which is why m_b stands in for c_b[k]. The rule therefore gives the definition above for any grouping, and the order of the merge tree does not change the result. Each tile reduces its 16 points per lane with it, and the top reduces the 16 tile results per lane with the same module (``sdm_merge``).
+
+Two merge levels and their wiring must fit one cycle at SS. The three candidates ``min(c_a[k], c_b[k])``, ``min(c_a[k], m_b)`` and ``min(c_b[k], m_a)`` are formed beside the ``{m, L}`` compare, and the compare drives only the final select, so one merge is a compare and a select deep.
+
+LLR
+~~~
+
+For label bit k of a lane, with s the 3-bit shift of the symbol's page::
+
+   d   = c[k] - m
+   mag = min((d + (s ? 1 << (s-1) : 0)) >> s, 31)
+   llr = L[k] ? -mag : mag
+
+The difference d lies in 0 to 1023, and the rounded sum needs 11 bits. The shift rounds half up. The magnitude saturates at 31 before the sign is applied, so LLRs lie in -31 to 31 and the code -32 does not occur. A positive LLR means that bit 0 is the more likely. An empty set (c[k] = 1023) goes through the same formula as any other distance. Bit k of lane l is ``out_llr[48*l + 6*k +: 6]`` in two's complement, 16 LLRs per cycle for two lanes.
+
+``out_llr`` keeps its last value while ``out_valid`` is low.
+
+Pass-through
+~~~~~~~~~~~~
+
+``dfb_out`` is ``dfb_in`` delayed by two core cycles, through one register rank in spine A and one in spine B. The bus has no reset and no valid, and neither reset touches it.
+
+
+Pages
+-----
+
+A page holds everything that one channel estimate sets: the 64 rows of that page in each of the eight tables, four gains and one LLR shift. ``CTRL.PAGE`` selects the active page, and the other one is idle. Firmware rewrites the idle page for each new estimate and then swaps.
+
+- At stage 2 each sample takes the active page, its four gains and its shift together. The page bit goes on with the bins to the table read, and the 3-bit shift value itself travels beside the data to the LLR stage. Nothing is looked up by page after stage 2, so both symbols of a cycle and all components of a symbol use one page.
+- A write to the active page (a table row, a gain or a shift) gets SLVERR and changes nothing.
+- A write response is returned only once the write has taken effect, that is, once the register or the macro row is written, or for ``CTRL.PAGE`` once the last table read of the old page has been made. Firmware that waits for each response cannot read a stale row or rewrite a page still in use.
+- Because only the idle page can be written, a table's read port and write port are always on different pages, and no row is read and written at the same edge.
+
+The edge at which a swap takes effect, counted from the write's handshake, is given in the interface document together with the timing of the other accesses.
+
+
+Pipeline
+--------
+
+The stages are numbered by the register that ends them. A sample captured at stage 0 at core edge n is in the stage s register after edge n + s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Stage
+     - Place
+     - Work ending in this register
+   * - 0
+     - west end of spine A
+     - input register of ``in_valid`` and ``in_data``, reset straight from the port
+   * - 1
+     - center
+     - transport to the center
+   * - 2
+     - center
+     - quantizers, with the page, gains and shift taken together
+   * - 3
+     - table macros
+     - read address and enable sampled by the macros (``rclk`` is ``core_clk``)
+   * - 4
+     - center
+     - table output register, loaded when the sample is valid
+   * - 5
+     - tiles
+     - tile input register of the 512-bit table bus
+   * - 6
+     - tiles
+     - distance of each point in each lane, with levels and label read here and the label carried on
+   * - 7
+     - tiles
+     - merge 16 to 4 per lane (two merge levels)
+   * - 8
+     - tiles
+     - merge 4 to 1 per lane (two merge levels), tile output register ``res_data``
+   * - 9
+     - spines A and B
+     - merge of the 16 tile results to 4 per lane (two merge levels), straight from the tile outputs
+   * - 10
+     - center
+     - merge 4 to 1 per lane (two merge levels)
+   * - 11
+     - center
+     - LLR
+   * - 12
+     - east end of spine B
+     - output register of ``out_valid`` and ``out_llr``
+
+The output register is stage 12, so a sample presented in cycle t is seen at the outputs in cycle t + 13. The latency is fixed. The requirements allow at most 18 cycles, which leaves five stages in reserve for wires that placement shows to be too long. A stage added in the data path needs the same stage in the delay line of valid, page and shift.
+
+Tiles hold no valid and no reset and work in each cycle. Valid, page and shift travel in the top as a delay line beside the data. Only that line, the configuration registers, the input register and the valid bit of the output register are reset.
+
+The paths from the tile output register (stage 8) to stage 9 are single-cycle and pass through two merges in the spines, about 600 ps of the 862 ps that remain after the 27 ps setup uncertainty (a first estimate). They are the reason for the skew target in the clocking section.
+
+Tile
+~~~~
+
+The tile's ports, in this order, with widths from ``sdm_pkg`` (``LANES`` = 2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 12 67
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``core_clk``
+     - in
+     - 1
+     - clock
+   * - ``tbl_data``
+     - in
+     - 256*LANES
+     - table rows, registered at stage 5. ``tbl_data[256*l + 64*c + 8*k +: 8]`` is the entry of lane l, component c, level k
+   * - ``cfg_we``
+     - in
+     - 1
+     - point write for this tile, a one-cycle pulse that enables the point-register clock gates
+   * - ``cfg_addr``
+     - in
+     - 4
+     - slot, for writes and for the registered read
+   * - ``cfg_wdata``
+     - in
+     - 20
+     - levels in bits 11:0 (component c at 3c+2:3c), label in bits 19:12
+   * - ``cfg_wstrb``
+     - in
+     - 3
+     - byte enables, bit 0 for bits 7:0, bit 1 for bits 15:8 and bit 2 for bits 19:16
+   * - ``cfg_rdata``
+     - out
+     - 20
+     - point register of slot ``cfg_addr``, registered in each cycle (one cycle after ``cfg_addr``)
+   * - ``res_data``
+     - out
+     - 98*LANES
+     - the lane l result at ``[98*l +: 98]``, packed as above, from the stage 8 register
+   * - ``scan_en``
+     - in
+     - 1
+     - to the test enables of the clock gates
+   * - ``scan_in``
+     - in
+     - 2
+     - unused in RTL, the chains are stitched in layout
+   * - ``scan_out``
+     - out
+     - 2
+     - tied low in RTL
+
+The top drives ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` and ``cfg_wstrb`` from registers for one core cycle. The point register of slot ``cfg_addr`` takes ``cfg_wdata`` at the next core edge, each byte group as ``cfg_wstrb`` enables it. Each slot and byte group has its own clock gate (48 per tile), enabled by the AND of ``cfg_we``, the slot match and the strobe. The point registers are not reset.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``core_clk``
+     - 889 ps
+     - the data path, the tiles, the configuration registers and the macros' read ports
+   * - ``axi_clk``
+     - 1778 ps
+     - the AXI4-Lite slave and the macros' write ports (``wclk``, through one clock gate per macro)
+
+``axi_clk`` is ``core_clk`` divided by two outside the block, with its rising edges on every second rising edge of ``core_clk``. It enters on a separate port because the register port runs on it and the master on the register bus must see the same edge.
+
+The configuration registers (``CTRL``, the gains and the shifts) are in the core domain, so that nothing on the AXI side can change what a sample in flight uses. A register access crosses as a synchronous transfer. The slave holds the request for one ``axi_clk`` cycle, the core side acts on it at the one core edge in the middle of that cycle, and the answer is taken at the next ``axi_clk`` edge. Every path between the clocks is therefore one core period long and is timed like any other path. There is no synchronizer.
+
+Each reset is synchronous, active low and sampled in its domain, and acts on that domain alone:
+
+- ``core_rst_n`` discards the samples in flight and those presented while it is asserted, and returns ``CTRL.PAGE`` to 0, the gains to 32 and the shifts to 0. Point maps, table contents and ``out_llr`` are kept. While it is asserted, every access except a STATUS read is refused with SLVERR.
+- ``axi_rst_n`` returns the slave and the table write port to idle and holds the ready and valid outputs low. Configuration, point maps, tables, the active page and the stream are untouched.
+
+The interface document gives the edges of both resets and of an access in the cycle after each.
+
+
+Floorplan
+---------
+
+The die is an H. Two horizontal spines (A and B) run the full width, and a vertical spine runs the full height through the middle. The tiles stand in four rows of four, and from north to south the stack is row 1, spine A, row 2, a plain channel, row 3, spine B and row 4. The sketch is not to scale::
+
+                                north: dfb_in, axi_*
+             +--------+--+--------+------+--------+--+--------+
+             |  tile  |  |  tile  | AXI  |  tile  |  |  tile  |  row 1  R0
+             +--------+--+--------+------+--------+--+--------+
+      in_*   |  spine A: stage 0 (west), stage 9, dfb rank 1  |
+             +--------+--+--------+------+--------+--+--------+
+             |  tile  |  |  tile  |tables|  tile  |  |  tile  |  row 2  MX
+             +--------+--+--------+quant.+--------+--+--------+
+             |       channel      | LLR  |      channel       |
+             +--------+--+--------+      +--------+--+--------+
+             |  tile  |  |  tile  |      |  tile  |  |  tile  |  row 3  R0
+             +--------+--+--------+------+--------+--+--------+
+             |  spine B: stage 9, dfb rank 2, stage 12 (east) |  out_*
+             +--------+--+--------+------+--------+--+--------+
+             |  tile  |  |  tile  |      |  tile  |  |  tile  |  row 4  MX
+             +--------+--+--------+------+--------+--+--------+
+                                south: dfb_out
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Region
+     - Size (first estimate)
+     - Holds
+   * - Tile
+     - 92.6 x 54 um
+     - 16 points, about 2,800 um\ :sup:`2` of cells at 56% utilization
+   * - Spines A and B
+     - full width, 45 um tall
+     - stage 0 (west end of A) and stage 12 (east end of B), the stage 9 merges and registers, the table bus repeaters, pass-through rank 1 (A) and rank 2 (B)
+   * - Vertical spine, middle
+     - 50 um wide
+     - the eight macros, quantizers, table output register, stage 10 merges, LLR
+   * - Vertical spine, north
+     - 50 um wide
+     - AXI slave and configuration registers
+   * - Plain channels
+     - 12 um
+     - nothing but wires and fill, between columns 1 and 2, columns 3 and 4, and rows 2 and 3
+   * - Die
+     - about 444 x 318 um
+     - ratio 1.40
+
+Tile size, spine widths and die follow from the first synthesis and placement, and the outline is fixed at RTL freeze. No layout has been built yet, so every size here is a first estimate.
+
+Die size
+~~~~~~~~
+
+The tile is sized for about 2,800 um\ :sup:`2` of cells at the starting utilization of 56%, which is 5,000 um\ :sup:`2`, and we shape it 92.6 x 54 um to give a long pin edge. The die then follows from the stack:
+
+- The width is four tile columns, two plain channels and the vertical spine, 4 x 92.6 + 2 x 12 + 50 = 444.4 um.
+- The height is four tile rows, two spines and one plain channel, 4 x 54 + 2 x 45 + 12 = 318 um.
+- The ratio is 444.4 / 318 = 1.40, as the requirement asks (about 1.4:1), and the area is 0.141 mm\ :sup:`2`, of which the tiles take 57%.
+
+The spines and the vertical spine cover about 51,400 um\ :sup:`2`. At the tile's mean cell size (0.12 um\ :sup:`2`), the top's 18,000 cells are about 2,100 um\ :sup:`2`, so the spines are sized by routing and not by cells.
+
+Spine tracks
+~~~~~~~~~~~~
+
+At any cut of spine A about 770 wires run east and west: the 512-bit table bus, one 196-bit result on its way to the center, and about 60 wires of configuration and scan. They run on M4 (48 nm pitch) and M6 (64 nm pitch), the horizontal layers that the cells leave free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Spine height
+     - M4 tracks
+     - M6 tracks
+     - Sum
+     - After 75% derate
+     - Use by 770 wires
+   * - 30 um
+     - 625
+     - 468
+     - 1,093
+     - 820
+     - 94%
+   * - 45 um
+     - 937
+     - 703
+     - 1,640
+     - 1,230
+     - 63%
+
+At 30 um the local wiring and the straps would not fit beside the through wires, and global routing would overflow. At 45 um the spines run near 63%.
+
+Tiles and pins
+~~~~~~~~~~~~~~
+
+Each tile has about 760 signal pins (table bus 512, result 196, configuration 48, scan 5), all on its long edge toward its spine. The tile's own pin edge is south, so rows 1 and 3 are placed R0 and rows 2 and 4 are mirrored (MX). On the 92.6 um edge that is one pin for every 0.12 um, or one in 2.5 tracks of M5. Tile position does not affect the result, because ties are broken by label and not by tile.
+
+Macros
+~~~~~~
+
+A macro is 8.36 x 33.6 um, and its pins all lie on one edge (west in its LEF) on M4. The eight macros stand in the middle of the vertical spine in two columns of four, the west column mirrored (MY) so that both pin edges face the quantizers and the table register between them, in the 50 - 2 x 8.36 = 33.3 um that remain. A column of four is 134.4 um tall, 14.4 um more than the 120 um between spines A and B (54 + 12 + 54), so each column reaches 7.2 um into the junctions with spines A and B. If that blocks the junctions, the macros go in a 2 x 2 block on each side of the middle channel.
+
+Wiring
+~~~~~~
+
+- The table bus leaves the center north and south along the vertical spine and then runs east and west along each spine. Each tile taps all 512 bits at its pin edge.
+- Results merge where they arrive. The first merge of a column sits in the spine between that column's two tiles, the second beside the inner column, and the stage 9 register after it, so the tree narrows toward the junction with the vertical spine.
+- The pass-through bus is spread over the whole width on M7 above the tiles, which stop at M6. Its ranks sit in spines A and B. It takes 512 of the 6,900 M7 tracks across the die (about 7%).
+
+
+Clocking
+--------
+
+Both clocks enter as ports and are timed together. The top's trees of the two clocks are balanced at the registers that cross between them.
+
+The requirement bounds skew across the hierarchy at 100 ps, because the tile-to-center paths are single-cycle. We design the clock to 30 ps at the tile boundary at both corners, and balance the top's tree to the tile's insertion delay as the tile's Liberty gives it. The requirement stays at 100 ps as the limit.
+
+The reason is hold on the short paths at the fast corner. A hold check passes when the shortest data delay from the launching clock pin, less the hold time of the capturing register, is at least the skew plus the 8 ps hold uncertainty. The plan review estimated that the shortest stage 8 to 9 paths would miss hold by about 73 ps at 100 ps of skew, so these paths have about 35 ps of data delay beyond the hold time. For the table bus to the nearest tiles the miss was about 33 ps, which leaves about 75 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Skew at the tile boundary
+     - Hold slack, stage 8 to 9 (3,136 bits)
+     - Hold slack, table bus to the nearest tiles
+   * - 100 ps
+     - -73 ps
+     - -33 ps
+   * - 30 ps
+     - -3 ps
+     - +37 ps
+
+At 100 ps each of the 3,136 result bits (16 tiles x 196) needs about five hold buffers of about 15 ps, some 15,700 in all. At 30 ps the result paths are within 3 ps, which the routed wire or at most one buffer per bit covers, and the table bus has margin. These figures are estimates from the review. The flat timing runs at SS and FF will replace them.
+
+All timing through the macros rests on their typical-only Liberty, so such figures are estimates, and sign-off derates those views by 10%.
+
+
+Power and layers
+----------------
+
+The tiles route M1 to M6 and carry their grid up to M6 straps, which are their supply pins. The top routes signals up to M7 and carries a mesh on M8 and M9, joined to the tile pins by via stacks through M7.
+
+The static drop limit of 3% per rail is shared out between the levels, because their drops add:
+
+- 1% for the tile, measured from its M6 supply pins,
+- 2% for the top, measured from source points at the chip's bump sites over the block.
+
+Each table macro counts 2.5 mW, 20 mW for the eight in the middle of the vertical spine. The 16 tiles hold about 384,000 of the 402,000 cells, so most of the current in the top's mesh is drawn by the tiles. The top's drop run therefore loads each tile instance with that tile's power from its own workload run, drawn at its M6 pins. No power or drop figure has been measured yet.
+
+
+Test
+----
+
+The design has full scan, shifted in mode ``shift`` at 100 MHz with both clocks at 10 ns.
+
+- Each tile has two chains, stitched in layout. Its ``scan_in`` is unused and its ``scan_out`` tied low in RTL.
+- The top has 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``). Each runs through one tile chain and then a segment of top registers that ends beside its ``scan_out`` pin.
+- The ``axi_clk`` registers take a separate segment behind a lockup latch.
+- Clock gates stand on the table writes (one per macro) and on the point registers (48 per tile). All are behind the ``sdm_clock_gate`` wrapper around the kit's ``ICGx1_ASAP7_75t_L``, with ``scan_en`` on the test enable.
+- The kit's simulation model of the table macro has other ports than its LEF and Liberty (one clock, no mask, and writes that OR into the row). The ``sdm_table_ram`` wrapper therefore comes with a model of ours, models/fakeregfile_128x64.sv, written from the Liberty pins and used in every RTL and netlist run.
+
+Chain lengths follow from synthesis and are not known yet.
+
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Target
+     - Value
+     - Checked by
+   * - Throughput
+     - 2 symbols per cycle sustained, across a page swap
+     - workload run on the netlist (``bench_symbols_per_cycle``)
+   * - Latency
+     - fixed, at most 18 core cycles (13 planned)
+     - workload run (``bench_latency_cycles``)
+   * - Pass-through latency
+     - 2 core cycles
+     - workload run (``bench_dfb_latency_cycles``)
+   * - Outline
+     - rectangle of about 1.4:1, about 444 x 318 um, fixed at RTL freeze
+     - die area goal from RTL freeze
+   * - Tile utilization
+     - 56% at the start
+     - project script
+   * - Plain channel width
+     - at most 12 um
+     - project script
+   * - Layers
+     - tiles M1 to M6, top signals up to M7, M8 and M9 for power
+     - sign-off routing limits of each level
+   * - Vt mix
+     - SLVT at most 28% of cells, LVT unrestricted
+     - project script
+   * - Skew across the hierarchy
+     - at most 100 ps (30 ps design target at the tile boundary)
+     - flat timing, project script
+   * - Static IR drop
+     - 3% per rail (tile 1%, top 2%), with 2.5 mW per table macro
+     - sign-off drop check of each level
+   * - Cells
+     - tile 48,000 and top 36,000 (twice the estimates)
+     - sign-off
+
+No figure has been measured against these targets yet.
