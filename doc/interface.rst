@@ -188,7 +188,7 @@ The register port signals:
      - 1, 1
      -
 
-There are no prot signals. ``axi_bresp``, ``axi_rresp`` and ``axi_rdata`` are defined only while their valid is high.
+There are no prot signals. ``axi_bresp``, ``axi_rresp`` and ``axi_rdata`` are registered and hold the last response until the next one is set; an AXI reset clears the two response codes and leaves ``axi_rdata`` as it is.
 
 
 Sample stream
@@ -499,9 +499,9 @@ Core reset
    * - Item
      - Effect of the core reset
    * - Samples
-     - A sample captured at stage 0 at edge n with n+12 at most r comes out as usual. Later samples captured before r are dropped, and the samples presented in the cycles ending at r to e-1 are not taken.
+     - A sample captured at stage 0 at edge n with n+12 before r comes out as usual. Every sample still in flight at edge r is dropped, the one that would have reached the output register at r included, and the samples presented in the cycles ending at r to e-1 are not taken.
    * - ``out_valid``
-     - Low after edge r+1, until the first sample captured at edge e or later comes out (after edge e+12 at the earliest).
+     - Low after edge r, until the first sample captured at edge e or later comes out (after edge e+12 at the earliest). Every valid register of the pipeline takes the reset at r directly.
    * - ``out_llr``
      - Keeps its value.
    * - CTRL.PAGE, GAIN, SHIFT

@@ -1,0 +1,337 @@
+// Soft demapper slice: tables, sixteen tiles, reduction network, LLRs and register port.
+module sdm_slice
+  import sdm_pkg::*;
+  import sdm_slice_pkg::*;
+(
+  input  logic core_clk,
+  input  logic axi_clk,
+  input  logic core_rst_n,
+  input  logic axi_rst_n,
+
+  // STREAM
+  input  logic in_valid,
+  input  logic [SAMPLE_WIDTH-1:0] in_data,
+  output logic out_valid,
+  output logic [LLR_BUS_WIDTH-1:0] out_llr,
+
+  // PASS-THROUGH
+  input  logic [DFB_WIDTH-1:0] dfb_in,
+  output logic [DFB_WIDTH-1:0] dfb_out,
+
+  // REGISTER PORT
+  input  logic [AXI_ADDR_WIDTH-1:0] axi_awaddr,
+  input  logic axi_awvalid,
+  output logic axi_awready,
+  input  logic [AXI_DATA_WIDTH-1:0] axi_wdata,
+  input  logic [AXI_STRB_WIDTH-1:0] axi_wstrb,
+  input  logic axi_wvalid,
+  output logic axi_wready,
+  output logic [1:0] axi_bresp,
+  output logic axi_bvalid,
+  input  logic axi_bready,
+  input  logic [AXI_ADDR_WIDTH-1:0] axi_araddr,
+  input  logic axi_arvalid,
+  output logic axi_arready,
+  output logic [AXI_DATA_WIDTH-1:0] axi_rdata,
+  output logic [1:0] axi_rresp,
+  output logic axi_rvalid,
+  input  logic axi_rready,
+
+  // TEST
+  input  logic scan_en,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
+);
+
+  // STREAM CONTROL
+  logic input_valid;                                   // stage 0
+  logic [SAMPLE_WIDTH-1:0] input_data;
+  logic sample_valid;                                  // stage 1
+  logic [SAMPLE_WIDTH-1:0] sample_data;
+  logic read_valid;                                    // stage 2
+  logic read_page;
+  logic [TABLES-1:0][BIN_WIDTH-1:0] bin_codes;
+  logic table_valid;                                   // stage 3
+  logic [SHIFT_WIDTH-1:0] llr_shift;                   // stage 10
+  logic llr_valid;                                     // stage 11
+
+  // TABLES
+  logic [TABLES-1:0][ROW_ADDR_WIDTH-1:0] read_addr;
+  logic [TABLE_WIDTH-1:0] table_read_data;
+  logic [TABLE_WIDTH-1:0] table_rows;                  // stage 4
+  logic [TABLES-1:0] table_write_clk;
+  logic [TABLES-1:0] table_write_enable;
+  logic [ROW_ADDR_WIDTH-1:0] table_write_addr;
+  logic [ROW_WIDTH-1:0] table_write_data;
+  logic [ROW_WIDTH-1:0] table_write_mask;
+
+  // RESULTS
+  logic [TILES-1:0][TILE_RESULT_WIDTH-1:0] tile_results;   // stage 8
+  logic [3:0][TILE_RESULT_WIDTH-1:0] spine_results;        // stage 9
+  logic [TILE_RESULT_WIDTH-1:0] center_result;             // stage 10
+  logic [LLR_BUS_WIDTH-1:0] llrs;                          // stage 11
+
+  // CONFIGURATION
+  logic active_page;
+  logic [COMPONENTS-1:0][GAIN_WIDTH-1:0] active_gains;
+  logic [SHIFT_WIDTH-1:0] active_shift;
+  logic [TILES-1:0] cfg_we;
+  logic [SLOT_WIDTH-1:0] cfg_addr;
+  logic [POINT_WIDTH-1:0] cfg_wdata;
+  logic [POINT_BYTES-1:0] cfg_wstrb;
+  logic [TILES-1:0][POINT_WIDTH-1:0] cfg_rdata;
+
+  // ACCESS CROSSING
+  logic issue;
+  logic issue_write;
+  access_kind_e issue_kind;
+  access_word_t access_addr;
+  access_word_t write_addr;
+  logic [AXI_DATA_WIDTH-1:0] write_data;
+  logic [AXI_STRB_WIDTH-1:0] write_strb;
+  logic result_error;
+  logic [DELAY_WIDTH-1:0] result_delay;
+  logic [REG_DATA_WIDTH-1:0] result_data;
+  logic [POINT_WIDTH-1:0] point_data;
+  logic table_write_allowed;
+
+  // STAGE 0 AND 1
+  sdm_sample_stage u_input_stage (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .valid_in(in_valid),
+    .data_in(in_data),
+    .valid(input_valid),
+    .data(input_data)
+  );
+
+  sdm_sample_stage u_transport_stage (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .valid_in(input_valid),
+    .data_in(input_data),
+    .valid(sample_valid),
+    .data(sample_data)
+  );
+
+  // STAGE 2 QUANTIZERS
+  sdm_quant_stage u_quant_stage (
+    .core_clk(core_clk),
+    .sample_data(sample_data),
+    .gains(active_gains),
+    .bin_codes(bin_codes)
+  );
+
+  sdm_control_line u_control_line (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .sample_valid(sample_valid),
+    .active_page(active_page),
+    .active_shift(active_shift),
+    .read_valid(read_valid),
+    .read_page(read_page),
+    .table_valid(table_valid),
+    .llr_shift(llr_shift),
+    .llr_valid(llr_valid)
+  );
+
+  // STAGE 3 TABLE MACROS
+  for (genvar i = 0; i < TABLES; i++) begin : g_read_addr
+    assign read_addr[i] = {read_page, bin_codes[i]};
+  end
+
+  sdm_table_ram u_table [TABLES-1:0] (
+    .read_clk(core_clk),
+    .read_enable(read_valid),
+    .read_addr(read_addr),
+    .read_data(table_read_data),
+    .write_clk(table_write_clk),
+    .write_enable(table_write_enable),
+    .write_addr(table_write_addr),
+    .write_data(table_write_data),
+    .write_mask(table_write_mask)
+  );
+
+  // STAGE 4 TABLE BUS
+  sdm_table_stage u_table_stage (
+    .core_clk(core_clk),
+    .valid(table_valid),
+    .rows_in(table_read_data),
+    .rows(table_rows)
+  );
+
+  // STAGES 5 TO 8 TILES
+  // Tile t holds points 16t to 16t+15. Row t[3:2] counts from the north, column t[1:0] from the west.
+  for (genvar t = 0; t < TILES; t++) begin : g_tile
+    sdm_tile u_tile (
+      .core_clk(core_clk),
+      .tbl_data(table_rows),
+      .cfg_we(cfg_we[t]),
+      .cfg_addr(cfg_addr),
+      .cfg_wdata(cfg_wdata),
+      .cfg_wstrb(cfg_wstrb),
+      .cfg_rdata(cfg_rdata[t]),
+      .res_data(tile_results[t]),
+      .scan_en(scan_en),
+      .scan_in(scan_in[TILE_SCAN_CHAINS*t +: TILE_SCAN_CHAINS]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      // Tile chains end in the top's own segments, which are stitched in layout.
+      .scan_out()
+      /* verilator lint_on PINCONNECTEMPTY */
+    );
+  end
+
+  // STAGE 9 SPINE REDUCTION
+  // Each group takes two columns facing one spine: first the two tiles of a column, then the
+  // two columns. Group g serves spine g[1] (A north, B south) and side g[0] (west, east).
+  logic [3:0][3:0][TILE_RESULT_WIDTH-1:0] group_inputs;
+
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    for (genvar j = 0; j < 2; j++) begin : g_column
+      localparam int COLUMN = 2 * (g % 2) + j;
+      localparam int NORTH_TILE = 8 * (g / 2) + COLUMN;
+
+      assign group_inputs[g][2*j] = tile_results[NORTH_TILE];
+      assign group_inputs[g][2*j+1] = tile_results[NORTH_TILE+4];
+    end
+  end
+
+  sdm_reduce u_reduce_a_west (
+    .core_clk(core_clk),
+    .results(group_inputs[0]),
+    .reduced(spine_results[0])
+  );
+
+  sdm_reduce u_reduce_a_east (
+    .core_clk(core_clk),
+    .results(group_inputs[1]),
+    .reduced(spine_results[1])
+  );
+
+  sdm_reduce u_reduce_b_west (
+    .core_clk(core_clk),
+    .results(group_inputs[2]),
+    .reduced(spine_results[2])
+  );
+
+  sdm_reduce u_reduce_b_east (
+    .core_clk(core_clk),
+    .results(group_inputs[3]),
+    .reduced(spine_results[3])
+  );
+
+  // STAGE 10 CENTER
+  sdm_reduce u_reduce_center (
+    .core_clk(core_clk),
+    .results(spine_results),
+    .reduced(center_result)
+  );
+
+  // STAGE 11 AND 12 LLR AND OUTPUT
+  sdm_llr_stage u_llr_stage (
+    .core_clk(core_clk),
+    .results(center_result),
+    .shift(llr_shift),
+    .llrs(llrs)
+  );
+
+  sdm_output_stage u_output_stage (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .valid_in(llr_valid),
+    .llrs_in(llrs),
+    .out_valid(out_valid),
+    .out_llr(out_llr)
+  );
+
+  // PASS-THROUGH
+  logic [DFB_WIDTH-1:0] dfb_spine_a;
+
+  sdm_dfb_stage u_dfb_stage_a (
+    .core_clk(core_clk),
+    .data_in(dfb_in),
+    .data(dfb_spine_a)
+  );
+
+  sdm_dfb_stage u_dfb_stage_b (
+    .core_clk(core_clk),
+    .data_in(dfb_spine_a),
+    .data(dfb_out)
+  );
+
+  // REGISTER PORT
+  sdm_axi_slave u_axi_slave (
+    .axi_clk(axi_clk),
+    .axi_rst_n(axi_rst_n),
+    .axi_awaddr(axi_awaddr),
+    .axi_araddr(axi_araddr),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .issue(issue),
+    .issue_write(issue_write),
+    .issue_kind(issue_kind),
+    .access_addr(access_addr),
+    .write_addr(write_addr),
+    .write_data(write_data),
+    .write_strb(write_strb),
+    .result_error(result_error),
+    .result_delay(result_delay),
+    .result_data(result_data),
+    .point_data(point_data)
+  );
+
+  sdm_table_write u_table_write (
+    .axi_clk(axi_clk),
+    .scan_en(scan_en),
+    .access_addr(write_addr),
+    .access_data(write_data),
+    .access_strb(write_strb),
+    .write_allowed(table_write_allowed),
+    .write_clk(table_write_clk),
+    .write_enable(table_write_enable),
+    .write_addr(table_write_addr),
+    .write_data(table_write_data),
+    .write_mask(table_write_mask)
+  );
+
+  sdm_config u_config (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .issue(issue),
+    .issue_write(issue_write),
+    .kind(issue_kind),
+    .access_addr(access_addr),
+    .access_data(write_data[POINT_WIDTH-1:0]),
+    .access_strb(write_strb[POINT_BYTES-1:0]),
+    .result_error(result_error),
+    .result_delay(result_delay),
+    .result_data(result_data),
+    .point_data(point_data),
+    .page(active_page),
+    .gains(active_gains),
+    .shift(active_shift),
+    .table_write_allowed(table_write_allowed),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_wstrb(cfg_wstrb),
+    .cfg_rdata(cfg_rdata)
+  );
+
+  // SCAN
+  assign scan_out = '0;
+
+endmodule
