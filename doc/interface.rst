@@ -188,7 +188,7 @@ The register port signals:
      - 1, 1
      -
 
-There are no prot signals. ``axi_bresp``, ``axi_rresp`` and ``axi_rdata`` are registered and hold the last response until the next one is set; an AXI reset clears the two response codes and leaves ``axi_rdata`` as it is.
+There are no prot signals. ``axi_bresp``, ``axi_rresp`` and ``axi_rdata`` are registered and hold the last response until the next one is set. An AXI reset clears the two response codes and leaves ``axi_rdata`` as it is.
 
 
 Sample stream
