@@ -1,7 +1,7 @@
 Design review
 =============
 
-Findings R1 to R12 come from the review of the plan before design work and S1 to S4 from a second review of it, and each fix below is part of the specification.
+Findings R1 to R12 come from the review of the plan before design work and S1 to S4 from a second review of it. P1 and P2 come from the first placement of the top, which changed the architecture and was reviewed the same way. Each fix below is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ Findings R1 to R12 come from the review of the plan before design work and S1 to
    * - R7
      - A top register rank captured all 3,136 tile result bits before any merge. It was half of the top's 6,200 flops and about 1,140 um\ :sup:`2` of scan flops, and every bit had a hold-critical short path.
      - serious
-     - The rank is removed. The tile output register feeds two merges and then the stage 9 register (about 600 ps), and the latency falls to 13 cycles.
+     - The rank is removed. The tile output register feeds a merge in the spine before the stage 9 register (two merges in the plan, one since P1), and the latency falls from 14 to 13 cycles in the plan (14 again after P1).
      - placed timing of the stage 8 to 9 paths at SS and FF, top cell count at first synthesis
    * - R8
      - With 100 ps of skew at the tile boundary, the short tile-to-top paths at the fast corner miss hold by about 73 ps on each of 3,136 bits (about 15,700 buffers), and the table bus to the nearest tiles by about 33 ps.
@@ -92,3 +92,14 @@ Findings R1 to R12 come from the review of the plan before design work and S1 to
      - minor
      - A write whose address and data were both accepted before the reset completes once, without a response. A half-accepted write is discarded.
      - bench run: AXI reset, for each register kind
+   * - P1
+     - At the first placement of the top, the tile-to-spine paths (stage 8 to 9) missed setup at SS by 161 ps. The tile's output leaves about 190 ps after the edge, and two merges with repeaters took about 800 ps of the 862 ps left after uncertainty, so the plan's two merges after the tile output cannot fit one cycle.
+     - serious
+     - One merge level per stage in the spines: stage 9 merges the two tiles of a column at the spine, stage 10 the two columns of a spine half beside the inner column. The latency grows from 13 to 14 cycles, within the bound of 18, and the top gains 784 flops. R7's argument still holds, since no register takes the tile outputs before a merge.
+     - top placed timing of the stage 8 to 9 and 9 to 10 paths at SS, bench latency figure
+   * - P2
+     - At the same placement, the POINT read path from all 16 tiles' ``cfg_rdata`` to the read register in the north of the vertical spine missed setup at SS by 158 ps, a 16-way select across the die in one cycle.
+     - minor
+     - A register in each spine half selects among its four tiles at H+4, and the read register takes one of the four at H+5. The response edge stays at H+6, so the interface is unchanged.
+     - top placed timing of the read select paths, bench run: registers (POINT reads)
+

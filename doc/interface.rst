@@ -211,7 +211,7 @@ Formats
 Timing
 ~~~~~~
 
-The stage 0 register captures ``in_valid`` and ``in_data`` at a core edge n. The sample's LLRs appear at ``out_valid`` and ``out_llr`` after edge n+12, so a sample presented in cycle t is seen in cycle t+13. The latency is fixed, and there is no backpressure.
+The stage 0 register captures ``in_valid`` and ``in_data`` at a core edge n. The sample's LLRs appear at ``out_valid`` and ``out_llr`` after edge n+13, so a sample presented in cycle t is seen in cycle t+14. The latency is fixed, and there is no backpressure.
 
 ``out_valid`` is high for one cycle for each valid sample. ``out_llr`` holds its last value while ``out_valid`` is low. It is not reset, so it is unknown until the first valid output.
 
@@ -499,9 +499,9 @@ Core reset
    * - Item
      - Effect of the core reset
    * - Samples
-     - A sample captured at stage 0 at edge n with n+12 before r comes out as usual. Every sample still in flight at edge r is dropped, the one that would have reached the output register at r included, and the samples presented in the cycles ending at r to e-1 are not taken.
+     - A sample captured at stage 0 at edge n with n+13 before r comes out as usual. Every sample still in flight at edge r is dropped, the one that would have reached the output register at r included, and the samples presented in the cycles ending at r to e-1 are not taken.
    * - ``out_valid``
-     - Low after edge r, until the first sample captured at edge e or later comes out (after edge e+12 at the earliest). Every valid register of the pipeline takes the reset at r directly.
+     - Low after edge r, until the first sample captured at edge e or later comes out (after edge e+13 at the earliest). Every valid register of the pipeline takes the reset at r directly.
    * - ``out_llr``
      - Keeps its value.
    * - CTRL.PAGE, GAIN, SHIFT

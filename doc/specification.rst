@@ -157,22 +157,25 @@ The stages are numbered by the register that ends them. A sample captured at sta
      - merge 4 to 1 per lane (two merge levels), tile output register ``res_data``
    * - 9
      - spines A and B
-     - merge of the 16 tile results to 4 per lane (two merge levels), straight from the tile outputs
+     - first merge level, straight from the tile outputs: the two tiles of one column that face one spine (16 to 8 per lane)
    * - 10
-     - center
-     - merge 4 to 1 per lane (two merge levels)
+     - spines A and B, beside the inner columns
+     - second merge level: the two columns of one spine half (8 to 4 per lane)
    * - 11
      - center
-     - LLR
+     - merge 4 to 1 per lane (two merge levels)
    * - 12
+     - center
+     - LLR
+   * - 13
      - east end of spine B
      - output register of ``out_valid`` and ``out_llr``
 
-The output register is stage 12, so a sample presented in cycle t is seen at the outputs in cycle t + 13. The latency is fixed. The requirements allow at most 18 cycles, which leaves five stages in reserve for wires that placement shows to be too long. A stage added in the data path needs the same stage in the delay line of valid, page and shift.
+The output register is stage 13, so a sample presented in cycle t is seen at the outputs in cycle t + 14. The latency is fixed. The requirements allow at most 18 cycles. The plan had 13 cycles and five stages in reserve, and the first placement of the top took one of them (see below), which leaves four. A stage added in the data path needs the same stage in the delay line of valid, page and shift.
 
 Tiles hold no valid and no reset and work in each cycle. Valid, page and shift travel in the top as a delay line beside the data. Only that line, the configuration registers, the input register and the valid bit of the output register are reset.
 
-The paths from the tile output register (stage 8) to stage 9 are single-cycle and pass through two merges in the spines, about 600 ps of the 862 ps that remain after the 27 ps setup uncertainty (a first estimate). They are the reason for the skew target in the clocking section.
+The paths from the tile output register (stage 8) to stage 9 are single-cycle and pass through one merge in the spine. The plan had two merges there, but the first placement of the top missed that path by 161 ps: the tile's output leaves about 190 ps after the clock edge (clock to output of the register, the tile's output buffers and its insertion delay against the top's tree), and two merges with their repeaters took about 800 ps. One merge in the spine takes about 350 ps, so the second level moved to a stage of its own (stage 10) beside the inner column, at the cost of 784 flops and one cycle. These short paths are also the reason for the skew target in the clocking section.
 
 Tile
 ~~~~
@@ -273,7 +276,7 @@ The die is an H. Two horizontal spines (A and B) run the full width, and a verti
              +--------+--+--------+------+--------+--+--------+
              |  tile  |  |  tile  | AXI  |  tile  |  |  tile  |  row 1  R0
              +--------+--+--------+------+--------+--+--------+
-      in_*   |  spine A: stage 0 (west), stage 9, dfb rank 1  |
+      in_*   |  spine A: stage 0 (west), 9, 10, dfb rank 1    |
              +--------+--+--------+------+--------+--+--------+
              |  tile  |  |  tile  |tables|  tile  |  |  tile  |  row 2  MX
              +--------+--+--------+quant.+--------+--+--------+
@@ -281,7 +284,7 @@ The die is an H. Two horizontal spines (A and B) run the full width, and a verti
              +--------+--+--------+      +--------+--+--------+
              |  tile  |  |  tile  |      |  tile  |  |  tile  |  row 3  R0
              +--------+--+--------+------+--------+--+--------+
-             |  spine B: stage 9, dfb rank 2, stage 12 (east) |  out_*
+             |  spine B: stage 9, 10, dfb rank 2, 13 (east)   |  out_*
              +--------+--+--------+------+--------+--+--------+
              |  tile  |  |  tile  |      |  tile  |  |  tile  |  row 4  MX
              +--------+--+--------+------+--------+--+--------+
@@ -299,10 +302,10 @@ The die is an H. Two horizontal spines (A and B) run the full width, and a verti
      - 16 points, about 2,800 um\ :sup:`2` of cells at 56% utilization
    * - Spines A and B
      - full width, 45 um tall
-     - stage 0 (west end of A) and stage 12 (east end of B), the stage 9 merges and registers, the table bus repeaters, pass-through rank 1 (A) and rank 2 (B)
+     - stage 0 (west end of A) and stage 13 (east end of B), the stage 9 and 10 merges and registers, the table bus repeaters, pass-through rank 1 (A) and rank 2 (B)
    * - Vertical spine, middle
      - 50 um wide
-     - the eight macros, quantizers, table output register, stage 10 merges, LLR
+     - the eight macros, quantizers, table output register, stage 11 merges, LLR
    * - Vertical spine, north
      - 50 um wide
      - AXI slave and configuration registers
@@ -370,7 +373,7 @@ Wiring
 ~~~~~~
 
 - The table bus leaves the center north and south along the vertical spine and then runs east and west along each spine. Each tile taps all 512 bits at its pin edge.
-- Results merge where they arrive. The first merge of a column sits in the spine between that column's two tiles, the second beside the inner column, and the stage 9 register after it, so the tree narrows toward the junction with the vertical spine.
+- Results merge where they arrive. The first merge of a column sits in the spine between that column's two tiles with the stage 9 register after it, the second beside the inner column with the stage 10 register, so the tree narrows toward the junction with the vertical spine.
 - The pass-through bus is spread over the whole width on M7 above the tiles, which stop at M6. Its ranks sit in spines A and B. It takes 512 of the 6,900 M7 tracks across the die (about 7%).
 
 
@@ -443,7 +446,7 @@ Targets
      - 2 symbols per cycle sustained, across a page swap
      - workload run on the netlist (``bench_symbols_per_cycle``)
    * - Latency
-     - fixed, at most 18 core cycles (13 planned)
+     - fixed, at most 18 core cycles (14 in the design)
      - workload run (``bench_latency_cycles``)
    * - Pass-through latency
      - 2 core cycles

@@ -41,7 +41,7 @@ module sdm_axi_slave
   input  logic result_error,                         // core_clk registers, loaded at H+1
   input  logic [DELAY_WIDTH-1:0] result_delay,
   input  logic [REG_DATA_WIDTH-1:0] result_data,
-  input  logic [POINT_WIDTH-1:0] point_data          // core_clk register, loaded at H+4
+  input  logic [POINT_WIDTH-1:0] point_data          // core_clk register, loaded at H+5
 );
 
   logic awready_q;

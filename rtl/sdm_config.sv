@@ -34,7 +34,9 @@ module sdm_config
   output logic [SLOT_WIDTH-1:0] cfg_addr,
   output logic [POINT_WIDTH-1:0] cfg_wdata,
   output logic [POINT_BYTES-1:0] cfg_wstrb,
-  input  logic [TILES-1:0][POINT_WIDTH-1:0] cfg_rdata
+  output logic read_group_load,
+  output logic [1:0] read_member,
+  input  logic [3:0][POINT_WIDTH-1:0] read_groups
 );
 
   logic issue_seen;
@@ -56,6 +58,7 @@ module sdm_config
   logic point_read;
   logic read_request;
   logic read_capture;
+  logic read_select;
   logic [TILE_INDEX_WIDTH-1:0] read_tile;
 
   // EXECUTION
@@ -171,8 +174,8 @@ module sdm_config
   end
 
   // POINT ACCESS
-  // Tile bus at H+2, point register or cfg_rdata at H+3, read word at H+4. Nothing here has a
-  // reset, so that a point write executed before a core reset still completes.
+  // Tile bus at H+2, point register or cfg_rdata at H+3, spine half at H+4, read word at H+5.
+  // Nothing here has a reset, so that a point write executed before a core reset still completes.
   always_ff @(posedge core_clk) begin
     point_write <= execute & issue_write & (kind == ACCESS_POINT) & ~error;
     point_read <= execute & ~issue_write & (kind == ACCESS_POINT) & ~error;
@@ -201,11 +204,16 @@ module sdm_config
   always_ff @(posedge core_clk) begin
     read_request <= point_read;
     read_capture <= read_request;
+    read_select <= read_capture;
   end
 
+  // Tile t belongs to spine half {t[3], t[1]} as member {t[2], t[0]}.
+  assign read_group_load = read_capture;
+  assign read_member = {read_tile[2], read_tile[0]};
+
   always_ff @(posedge core_clk) begin
-    if (read_capture)
-      point_data <= cfg_rdata[read_tile];
+    if (read_select)
+      point_data <= read_groups[{read_tile[3], read_tile[1]}];
   end
 
 endmodule

@@ -10,13 +10,13 @@ module sdm_control_line
   output logic read_valid,                      // stage 2
   output logic read_page,                       // stage 2
   output logic table_valid,                     // stage 3
-  output logic [SHIFT_WIDTH-1:0] llr_shift,     // stage 10
-  output logic llr_valid                        // stage 11
+  output logic [SHIFT_WIDTH-1:0] llr_shift,     // stage 11
+  output logic llr_valid                        // stage 12
 );
 
   localparam int FIRST = 2;
-  localparam int LAST_VALID = 11;
-  localparam int LAST_SHIFT = 10;
+  localparam int LAST_VALID = 12;
+  localparam int LAST_SHIFT = 11;
 
   logic [LAST_VALID:FIRST] valid;
   logic [LAST_SHIFT:FIRST][SHIFT_WIDTH-1:0] shift;

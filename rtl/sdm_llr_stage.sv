@@ -1,4 +1,4 @@
-// Stage 11 LLRs of every lane and label bit with their register.
+// Stage 12 LLRs of every lane and label bit with their register.
 module sdm_llr_stage
   import sdm_pkg::*;
   import sdm_slice_pkg::*;

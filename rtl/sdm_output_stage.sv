@@ -1,4 +1,4 @@
-// Stage 12 output register, which holds the last LLRs while no sample is valid.
+// Stage 13 output register, which holds the last LLRs while no sample is valid.
 module sdm_output_stage
   import sdm_slice_pkg::*;
 (

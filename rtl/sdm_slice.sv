@@ -52,8 +52,8 @@ module sdm_slice
   logic read_page;
   logic [TABLES-1:0][BIN_WIDTH-1:0] bin_codes;
   logic table_valid;                                   // stage 3
-  logic [SHIFT_WIDTH-1:0] llr_shift;                   // stage 10
-  logic llr_valid;                                     // stage 11
+  logic [SHIFT_WIDTH-1:0] llr_shift;                   // stage 11
+  logic llr_valid;                                     // stage 12
 
   // TABLES
   logic [TABLES-1:0][ROW_ADDR_WIDTH-1:0] read_addr;
@@ -67,9 +67,9 @@ module sdm_slice
 
   // RESULTS
   logic [TILES-1:0][TILE_RESULT_WIDTH-1:0] tile_results;   // stage 8
-  logic [3:0][TILE_RESULT_WIDTH-1:0] spine_results;        // stage 9
-  logic [TILE_RESULT_WIDTH-1:0] center_result;             // stage 10
-  logic [LLR_BUS_WIDTH-1:0] llrs;                          // stage 11
+  logic [3:0][TILE_RESULT_WIDTH-1:0] spine_results;        // stage 10
+  logic [TILE_RESULT_WIDTH-1:0] center_result;             // stage 11
+  logic [LLR_BUS_WIDTH-1:0] llrs;                          // stage 12
 
   // CONFIGURATION
   logic active_page;
@@ -80,6 +80,9 @@ module sdm_slice
   logic [POINT_WIDTH-1:0] cfg_wdata;
   logic [POINT_BYTES-1:0] cfg_wstrb;
   logic [TILES-1:0][POINT_WIDTH-1:0] cfg_rdata;
+  logic read_group_load;
+  logic [1:0] read_member;
+  logic [3:0][POINT_WIDTH-1:0] read_groups;
 
   // ACCESS CROSSING
   logic issue;
@@ -181,53 +184,62 @@ module sdm_slice
     );
   end
 
-  // STAGE 9 SPINE REDUCTION
-  // Each group takes two columns facing one spine: first the two tiles of a column, then the
-  // two columns. Group g serves spine g[1] (A north, B south) and side g[0] (west, east).
-  logic [3:0][3:0][TILE_RESULT_WIDTH-1:0] group_inputs;
+  // STAGE 9 COLUMN PAIRS
+  // The two tiles of one column that face one spine merge right at the spine, since the tile's
+  // own output path leaves no room for a second merge in this cycle.
+  logic [3:0][TILE_RESULT_WIDTH-1:0] pairs_a;
+  logic [3:0][TILE_RESULT_WIDTH-1:0] pairs_b;
 
-  for (genvar g = 0; g < 4; g++) begin : g_group
-    for (genvar j = 0; j < 2; j++) begin : g_column
-      localparam int COLUMN = 2 * (g % 2) + j;
-      localparam int NORTH_TILE = 8 * (g / 2) + COLUMN;
-
-      assign group_inputs[g][2*j] = tile_results[NORTH_TILE];
-      assign group_inputs[g][2*j+1] = tile_results[NORTH_TILE+4];
-    end
+  for (genvar column = 0; column < 4; column++) begin : g_pair_a
+    sdm_merge_stage u_pair (
+      .core_clk(core_clk),
+      .results({tile_results[column+4], tile_results[column]}),
+      .reduced(pairs_a[column])
+    );
   end
 
-  sdm_reduce u_reduce_a_west (
+  for (genvar column = 0; column < 4; column++) begin : g_pair_b
+    sdm_merge_stage u_pair (
+      .core_clk(core_clk),
+      .results({tile_results[column+12], tile_results[column+8]}),
+      .reduced(pairs_b[column])
+    );
+  end
+
+  // STAGE 10 SPINE HALVES
+  // Each half of a spine merges its two columns beside the inner column.
+  sdm_merge_stage u_reduce_a_west (
     .core_clk(core_clk),
-    .results(group_inputs[0]),
+    .results(pairs_a[1:0]),
     .reduced(spine_results[0])
   );
 
-  sdm_reduce u_reduce_a_east (
+  sdm_merge_stage u_reduce_a_east (
     .core_clk(core_clk),
-    .results(group_inputs[1]),
+    .results(pairs_a[3:2]),
     .reduced(spine_results[1])
   );
 
-  sdm_reduce u_reduce_b_west (
+  sdm_merge_stage u_reduce_b_west (
     .core_clk(core_clk),
-    .results(group_inputs[2]),
+    .results(pairs_b[1:0]),
     .reduced(spine_results[2])
   );
 
-  sdm_reduce u_reduce_b_east (
+  sdm_merge_stage u_reduce_b_east (
     .core_clk(core_clk),
-    .results(group_inputs[3]),
+    .results(pairs_b[3:2]),
     .reduced(spine_results[3])
   );
 
-  // STAGE 10 CENTER
+  // STAGE 11 CENTER
   sdm_reduce u_reduce_center (
     .core_clk(core_clk),
     .results(spine_results),
     .reduced(center_result)
   );
 
-  // STAGE 11 AND 12 LLR AND OUTPUT
+  // STAGE 12 AND 13 LLR AND OUTPUT
   sdm_llr_stage u_llr_stage (
     .core_clk(core_clk),
     .results(center_result),
@@ -328,8 +340,30 @@ module sdm_slice
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .cfg_wstrb(cfg_wstrb),
-    .cfg_rdata(cfg_rdata)
+    .read_group_load(read_group_load),
+    .read_member(read_member),
+    .read_groups(read_groups)
   );
+
+  // POINT READ SELECT
+  // Group g = {spine, side} holds tiles {g[1], 0, g[0], 0} + {0, m[1], 0, m[0]} for member m.
+  for (genvar g = 0; g < 4; g++) begin : g_read_group
+    logic [3:0][POINT_WIDTH-1:0] members;
+
+    for (genvar m = 0; m < 4; m++) begin : g_member
+      localparam int TILE = 8 * (g / 2) + 2 * (g % 2) + 4 * (m / 2) + (m % 2);
+
+      assign members[m] = cfg_rdata[TILE];
+    end
+
+    sdm_read_group u_read_group (
+      .core_clk(core_clk),
+      .load(read_group_load),
+      .member(read_member),
+      .cfg_rdata(members),
+      .data(read_groups[g])
+    );
+  end
 
   // SCAN
   assign scan_out = '0;
