@@ -32,7 +32,7 @@
       "rtl/sdm_quant_stage.sv",
       "rtl/sdm_quantizer.sv",
       "rtl/sdm_reduce.sv",
-      "rtl/sdm_read_group.sv",
+      "rtl/sdm_point_port.sv",
       "rtl/sdm_merge_stage.sv",
       "rtl/sdm_sample_stage.sv",
       "rtl/sdm_table_ram.sv",

@@ -102,4 +102,9 @@ Findings R1 to R12 come from the review of the plan before design work and S1 to
      - minor
      - A register in each spine half selects among its four tiles at H+4, and the read register takes one of the four at H+5. The response edge stays at H+6, so the interface is unchanged.
      - top placed timing of the read select paths, bench run: registers (POINT reads)
+   * - P3
+     - At the same placement, the point write bus from the configuration registers in the north of the vertical spine to the farthest tiles missed setup at SS by 105 ps, and the core reset from the west pin to the output register's 96 load enables at the east end by 84 ps.
+     - minor
+     - Each spine half has its own copy of the point write bus, loaded at H+2 beside its four tiles, so the point register still changes at H+3. The output register has no reset and follows the valid line, whose registers take the reset at r, so ``out_valid`` falls after edge r+1 and the sample that reaches the output register at r still comes out.
+     - top placed timing of the point bus and output paths, bench run: core reset
 

@@ -499,9 +499,9 @@ Core reset
    * - Item
      - Effect of the core reset
    * - Samples
-     - A sample captured at stage 0 at edge n with n+13 before r comes out as usual. Every sample still in flight at edge r is dropped, the one that would have reached the output register at r included, and the samples presented in the cycles ending at r to e-1 are not taken.
+     - A sample captured at stage 0 at edge n with n+13 at most r comes out as usual, so the one that reaches the output register at r still comes out. Every later sample in flight at edge r is dropped, and the samples presented in the cycles ending at r to e-1 are not taken.
    * - ``out_valid``
-     - Low after edge r, until the first sample captured at edge e or later comes out (after edge e+13 at the earliest). Every valid register of the pipeline takes the reset at r directly.
+     - Low after edge r+1, until the first sample captured at edge e or later comes out (after edge e+13 at the earliest). The valid registers of stages 0 to 12 take the reset at r. The output register has no reset and follows stage 12, because the reset pin is on the west edge and the output register at the east end.
    * - ``out_llr``
      - Keeps its value.
    * - CTRL.PAGE, GAIN, SHIFT

@@ -173,7 +173,7 @@ The stages are numbered by the register that ends them. A sample captured at sta
 
 The output register is stage 13, so a sample presented in cycle t is seen at the outputs in cycle t + 14. The latency is fixed. The requirements allow at most 18 cycles. The plan had 13 cycles and five stages in reserve, and the first placement of the top took one of them (see below), which leaves four. A stage added in the data path needs the same stage in the delay line of valid, page and shift.
 
-Tiles hold no valid and no reset and work in each cycle. Valid, page and shift travel in the top as a delay line beside the data. Only that line, the configuration registers, the input register and the valid bit of the output register are reset.
+Tiles hold no valid and no reset and work in each cycle. Valid, page and shift travel in the top as a delay line beside the data. Only that line (stages 0 to 12), the configuration registers and the register port's control are reset. The output register has no reset and follows the valid line one edge later, so that the core reset does not have to cross the die from the west pin within a cycle.
 
 The paths from the tile output register (stage 8) to stage 9 are single-cycle and pass through one merge in the spine. The plan had two merges there, but the first placement of the top missed that path by 161 ps: the tile's output leaves about 190 ps after the clock edge (clock to output of the register, the tile's output buffers and its insertion delay against the top's tree), and two merges with their repeaters took about 800 ps. One merge in the spine takes about 350 ps, so the second level moved to a stage of its own (stage 10) beside the inner column, at the cost of 784 flops and one cycle. These short paths are also the reason for the skew target in the clocking section.
 
@@ -235,7 +235,7 @@ The tile's ports, in this order, with widths from ``sdm_pkg`` (``LANES`` = 2):
      - 2
      - tied low in RTL
 
-The top drives ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` and ``cfg_wstrb`` from registers for one core cycle. The point register of slot ``cfg_addr`` takes ``cfg_wdata`` at the next core edge, each byte group as ``cfg_wstrb`` enables it. Each slot and byte group has its own clock gate (48 per tile), enabled by the AND of ``cfg_we``, the slot match and the strobe. The point registers are not reset.
+The top drives ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` and ``cfg_wstrb`` for one core cycle from registers beside the tiles, one copy in each spine half for its four tiles, which also selects and registers their ``cfg_rdata`` for a POINT read. The point register of slot ``cfg_addr`` takes ``cfg_wdata`` at the next core edge, each byte group as ``cfg_wstrb`` enables it. Each slot and byte group has its own clock gate (48 per tile), enabled by the AND of ``cfg_we``, the slot match and the strobe. The point registers are not reset.
 
 
 Clocks and resets

@@ -12,8 +12,8 @@ module sdm_config
   input  logic issue_write,
   input  access_kind_e kind,
   input  access_word_t access_addr,
-  input  logic [POINT_WIDTH-1:0] access_data,
-  input  logic [POINT_BYTES-1:0] access_strb,
+  input  logic [7:0] access_data,                    // byte 0 of the write data
+  input  logic access_strb,                          // its strobe
 
   // RESULTS
   output logic result_error,
@@ -29,13 +29,10 @@ module sdm_config
   // TABLE WRITE
   output logic table_write_allowed,
 
-  // TILES
-  output logic [TILES-1:0] cfg_we,
-  output logic [SLOT_WIDTH-1:0] cfg_addr,
-  output logic [POINT_WIDTH-1:0] cfg_wdata,
-  output logic [POINT_BYTES-1:0] cfg_wstrb,
+  // POINT PORTS
+  output logic point_write,
+  output logic point_access,
   output logic read_group_load,
-  output logic [1:0] read_member,
   input  logic [3:0][POINT_WIDTH-1:0] read_groups
 );
 
@@ -54,12 +51,11 @@ module sdm_config
   logic [PAGES-1:0][COMPONENTS-1:0][GAIN_WIDTH-1:0] gain;
   logic [PAGES-1:0][SHIFT_WIDTH-1:0] page_shift;
 
-  logic point_write;
   logic point_read;
   logic read_request;
   logic read_capture;
   logic read_select;
-  logic [TILE_INDEX_WIDTH-1:0] read_tile;
+  logic [1:0] read_group;
 
   // EXECUTION
   // An access executes at the first core edge that sees issue high, which is H+1. issue_seen
@@ -128,7 +124,7 @@ module sdm_config
   end
 
   // PAGE REGISTERS
-  assign write_bytes = execute & issue_write & ~error & access_strb[0];
+  assign write_bytes = execute & issue_write & ~error & access_strb;
 
   always_ff @(posedge core_clk) begin
     if (in_reset)
@@ -174,31 +170,18 @@ module sdm_config
   end
 
   // POINT ACCESS
-  // Tile bus at H+2, point register or cfg_rdata at H+3, spine half at H+4, read word at H+5.
+  // Point ports at H+2, point register or cfg_rdata at H+3, spine half at H+4, read word at H+5.
   // Nothing here has a reset, so that a point write executed before a core reset still completes.
   always_ff @(posedge core_clk) begin
     point_write <= execute & issue_write & (kind == ACCESS_POINT) & ~error;
     point_read <= execute & ~issue_write & (kind == ACCESS_POINT) & ~error;
   end
 
-  for (genvar t = 0; t < TILES; t++) begin : g_tile_we
-    always_ff @(posedge core_clk) begin
-      cfg_we[t] <= point_write & (access_addr.point.tile == TILE_INDEX_WIDTH'(t));
-    end
-  end
+  assign point_access = point_write | point_read;
 
   always_ff @(posedge core_clk) begin
-    if (point_write || point_read) begin
-      cfg_addr <= access_addr.point.slot;
-      read_tile <= access_addr.point.tile;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (point_write) begin
-      cfg_wdata <= access_data;
-      cfg_wstrb <= access_strb;
-    end
+    if (point_access)
+      read_group <= {access_addr.point.tile[3], access_addr.point.tile[1]};
   end
 
   always_ff @(posedge core_clk) begin
@@ -207,13 +190,12 @@ module sdm_config
     read_select <= read_capture;
   end
 
-  // Tile t belongs to spine half {t[3], t[1]} as member {t[2], t[0]}.
   assign read_group_load = read_capture;
-  assign read_member = {read_tile[2], read_tile[0]};
 
+  // Tile t is read through spine half {t[3], t[1]}.
   always_ff @(posedge core_clk) begin
     if (read_select)
-      point_data <= read_groups[{read_tile[3], read_tile[1]}];
+      point_data <= read_groups[read_group];
   end
 
 endmodule

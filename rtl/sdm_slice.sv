@@ -76,12 +76,13 @@ module sdm_slice
   logic [COMPONENTS-1:0][GAIN_WIDTH-1:0] active_gains;
   logic [SHIFT_WIDTH-1:0] active_shift;
   logic [TILES-1:0] cfg_we;
-  logic [SLOT_WIDTH-1:0] cfg_addr;
-  logic [POINT_WIDTH-1:0] cfg_wdata;
-  logic [POINT_BYTES-1:0] cfg_wstrb;
+  logic [3:0][SLOT_WIDTH-1:0] cfg_addr;
+  logic [3:0][POINT_WIDTH-1:0] cfg_wdata;
+  logic [3:0][POINT_BYTES-1:0] cfg_wstrb;
+  logic point_write;
+  logic point_access;
   logic [TILES-1:0][POINT_WIDTH-1:0] cfg_rdata;
   logic read_group_load;
-  logic [1:0] read_member;
   logic [3:0][POINT_WIDTH-1:0] read_groups;
 
   // ACCESS CROSSING
@@ -166,13 +167,15 @@ module sdm_slice
   // STAGES 5 TO 8 TILES
   // Tile t holds points 16t to 16t+15. Row t[3:2] counts from the north, column t[1:0] from the west.
   for (genvar t = 0; t < TILES; t++) begin : g_tile
+    localparam int POINT_GROUP = 2 * (t / 8) + (t / 2) % 2;
+
     sdm_tile u_tile (
       .core_clk(core_clk),
       .tbl_data(table_rows),
       .cfg_we(cfg_we[t]),
-      .cfg_addr(cfg_addr),
-      .cfg_wdata(cfg_wdata),
-      .cfg_wstrb(cfg_wstrb),
+      .cfg_addr(cfg_addr[POINT_GROUP]),
+      .cfg_wdata(cfg_wdata[POINT_GROUP]),
+      .cfg_wstrb(cfg_wstrb[POINT_GROUP]),
       .cfg_rdata(cfg_rdata[t]),
       .res_data(tile_results[t]),
       .scan_en(scan_en),
@@ -249,7 +252,6 @@ module sdm_slice
 
   sdm_output_stage u_output_stage (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
     .valid_in(llr_valid),
     .llrs_in(llrs),
     .out_valid(out_valid),
@@ -326,8 +328,8 @@ module sdm_slice
     .issue_write(issue_write),
     .kind(issue_kind),
     .access_addr(access_addr),
-    .access_data(write_data[POINT_WIDTH-1:0]),
-    .access_strb(write_strb[POINT_BYTES-1:0]),
+    .access_data(write_data[7:0]),
+    .access_strb(write_strb[0]),
     .result_error(result_error),
     .result_delay(result_delay),
     .result_data(result_data),
@@ -336,34 +338,46 @@ module sdm_slice
     .gains(active_gains),
     .shift(active_shift),
     .table_write_allowed(table_write_allowed),
-    .cfg_we(cfg_we),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_wstrb(cfg_wstrb),
+    .point_write(point_write),
+    .point_access(point_access),
     .read_group_load(read_group_load),
-    .read_member(read_member),
     .read_groups(read_groups)
   );
 
-  // POINT READ SELECT
-  // Group g = {spine, side} holds tiles {g[1], 0, g[0], 0} + {0, m[1], 0, m[0]} for member m.
-  for (genvar g = 0; g < 4; g++) begin : g_read_group
-    logic [3:0][POINT_WIDTH-1:0] members;
+  // POINT PORTS
+  // Each spine half has its own copy of the point write bus and its own read select, so that
+  // no point path crosses the die in one cycle.
+  for (genvar g = 0; g < 4; g++) begin : g_point_port
+    logic [3:0][POINT_WIDTH-1:0] member_rdata;
+    logic [3:0] member_we;
 
     for (genvar m = 0; m < 4; m++) begin : g_member
-      localparam int TILE = 8 * (g / 2) + 2 * (g % 2) + 4 * (m / 2) + (m % 2);
+      localparam int TILE = 8 * (g / 2) + 4 * (m / 2) + 2 * (g % 2) + (m % 2);
 
-      assign members[m] = cfg_rdata[TILE];
+      assign member_rdata[m] = cfg_rdata[TILE];
+      assign cfg_we[TILE] = member_we[m];
     end
 
-    sdm_read_group u_read_group (
+    sdm_point_port #(
+      .GROUP(g)
+    ) u_point_port (
       .core_clk(core_clk),
-      .load(read_group_load),
-      .member(read_member),
-      .cfg_rdata(members),
-      .data(read_groups[g])
+      .point_write(point_write),
+      .point_access(point_access),
+      .tile(access_addr.point.tile),
+      .slot(access_addr.point.slot),
+      .wdata(write_data[POINT_WIDTH-1:0]),
+      .wstrb(write_strb[POINT_BYTES-1:0]),
+      .read_load(read_group_load),
+      .read_data(read_groups[g]),
+      .cfg_we(member_we),
+      .cfg_addr(cfg_addr[g]),
+      .cfg_wdata(cfg_wdata[g]),
+      .cfg_wstrb(cfg_wstrb[g]),
+      .cfg_rdata(member_rdata)
     );
   end
+
 
   // SCAN
   assign scan_out = '0;
