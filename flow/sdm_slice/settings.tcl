@@ -1,0 +1,98 @@
+# FLOORPLAN
+# The die is an H of tiles, two horizontal spines and a vertical spine, sized from the tile's
+# LEF in floorplan.tcl. The spines are 167 rows (45.09 um) tall for the 770 east-west wires at
+# any cut of spine A, the channel between rows 2 and 3 is 44 rows (11.88 um) and the channels
+# between columns are the widest multiple of the tile step under 12 um.
+set site asap7sc7p5t
+set spine_rows 167
+set channel_rows 44
+set channel_limit 12.0
+set vertical_spine_width 50.0
+
+# Tile corners sit on a 0.432 um pitch in x, the least common multiple of the M3 (0.036), M5
+# (0.048) and site (0.054) pitches, so that the tile's pins land on the top's tracks in both
+# orientations. Rows are 0.27 um, and the tile is a whole number of rows tall.
+set tile_step_x 0.432
+
+# Macro corners sit on the M4 pitch in y, so that the macro's M4 pins are on track.
+set macro_step_y 0.048
+
+# Rows keep 2 rows and 10 sites off every tile and macro, clear of their pin edges.
+set halo_x 0.54
+set halo_y 0.54
+
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# PINS
+# West and east pins are on M4 in the spines and the row channel, where no tile lies below
+# them. North pins of the register port are on M5 over the vertical spine. The pass-through
+# pins are on M7, which is free over the tiles.
+set pin_layer_side M4
+set pin_layer_register M5
+set pin_layer_pass M7
+set pass_margin 4.0
+
+# POWER GRID
+# Rails on M1 and M2, M5 straps over the rows, and a mesh on M8 and M9 over the whole die.
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
+set m9_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.9}
+set supply_pin_layer M9
+
+# FENCES
+# The floorplan draws a region for each fence, and placement fills it with the registers of its
+# modules and the gates before them, after the scan swap has made the flops anew. The
+# pass-through is placed under its pins instead, in a band along the middle of each spine that
+# the fences leave free.
+set fences {
+  input_stage   {u_input_stage}
+  output_stage  {u_output_stage}
+  pair_a0       {g_pair_a[0]}
+  pair_a1       {g_pair_a[1]}
+  pair_a2       {g_pair_a[2]}
+  pair_a3       {g_pair_a[3]}
+  pair_b0       {g_pair_b[0]}
+  pair_b1       {g_pair_b[1]}
+  pair_b2       {g_pair_b[2]}
+  pair_b3       {g_pair_b[3]}
+  reduce_a_west {u_reduce_a_west g_point_port[0]}
+  reduce_a_east {u_reduce_a_east g_point_port[1]}
+  reduce_b_west {u_reduce_b_west g_point_port[2]}
+  reduce_b_east {u_reduce_b_east g_point_port[3]}
+  centre        {u_transport_stage u_control_line u_quant_stage u_table_stage u_table_write u_reduce_center u_llr_stage}
+  north         {u_axi_slave u_config}
+}
+set stage_end_width 10.0         ;# west end of spine A, east end of spine B
+set reduce_width 24.0            ;# spine halves' merges and point ports, beside the inner columns
+set pass_band_rows 14            ;# kept for the pass-through and the bus trees along the middle of each spine
+set pin_edge_strip 3.0           ;# kept for buffers along the tiles' pin edges
+set macro_strip 3.0              ;# kept for hold buffers on the macro inputs
+
+# PLACEMENT
+set place_density 0.60
+set place_options {-timing_driven}
+set repair_area_per_period 20
+set repair_effort high
+
+# Tile inputs whose nets are split into a tree by spine, then by spine half.
+set bus_tree_pins {^(tbl_data|cfg_addr|cfg_wdata|cfg_wstrb)\[}
+set bus_trunk_cell BUFx12f_ASAP7_75t_L
+set bus_leaf_cell BUFx8_ASAP7_75t_L
+set pass_inverter_cell INVx5_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# SCAN
+set scan_enable scan_en
+set scan_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
