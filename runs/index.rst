@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run that decided something. Figures are at SS with 5% derates and the specification's uncertainty unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Tile and top: first synthesis
+     - tile
+     - 30b312a
+     - synthesis
+     - +22.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,532 (cells)
+   * - Tile: first placement
+     - tile
+     - 30b312a
+     - detailed placement, trial tree
+     - +16.6
+     - 0
+     - -23.1 (no repair)
+     - 0 (trial)
+     - not run
+     - 2,866 (cells and taps)
+   * - Top: first placements, run 1
+     - top
+     - f303523
+     - detailed placement
+     - -164.1
+     - -79,718
+     - not run
+     - not run
+     - not run
+     - 90,141 (core)
+   * - Top: first placements, run 4
+     - top
+     - 52d4407
+     - detailed placement
+     - +30.2
+     - 0
+     - not run
+     - 396 gcells (trial)
+     - not run
+     - 90,904 (core)
