@@ -63,7 +63,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=page_swap",
+      "+test=axi_reset",
+      "+test=core_reset",
+      "+test=point_write",
+      "+test=registers",
+      "+test=directed",
+      "+test=sweep",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,7 +49,15 @@
     "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=page_swap",
+      "+test=axi_reset",
+      "+test=core_reset",
+      "+test=point_write",
+      "+test=registers",
+      "+test=directed",
+      "+test=sweep",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
