@@ -2,6 +2,7 @@
 SYNTH_EXE := gatesyn
 LAYOUT_EXE := laypnr
 OPENROAD_EXE := openroad
+SIM_EXE := poppy
 
 # Synthesis and layout run on a fixed number of threads, so that a run repeats exactly.
 NUM_CORES ?= 8
@@ -33,3 +34,7 @@ endef
 define run_equiv
 tools/equiv.sh $(1) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 endef
+
+# SIMULATION
+# Four states and no delays. The cell models made from Liberty carry no time unit of their own.
+sim_cmd = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --threads $(NUM_CORES)
