@@ -21,8 +21,12 @@ kit_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
 # layout's repair, and the stage reports count it against its limit of 28% of the cells.
 LIB_FILES_ss := $(call kit_libs,LVT,SS) $(call kit_libs,SLVT,SS)
 LIB_FILES_ff := $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF)
+LIB_FILES_tt := $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT)
 SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SC_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+          $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Cells kept out of every netlist: the platform's narrow sizes, which crowd the pins, flops
 # without a scan twin (DFFHQx4), falling-edge and asynchronous flops, latches, and SLVT scan
@@ -65,24 +69,32 @@ $(foreach level,$(LEVELS),$(shell mkdir -p build/$(level) && \
   { cmp -s build/$(level)/flow.env.new build/$(level)/flow.env && rm build/$(level)/flow.env.new || \
     mv build/$(level)/flow.env.new build/$(level)/flow.env; }))
 
-.PHONY: all tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-abstract \
-        tile-abstract-ff tile-equiv tile-early tile-check-floorplan tile-check-floorplan-bad \
-        ci-tile clean-tile
+.PHONY: all tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route \
+        tile-final tile-gds tile-views tile-equiv tile-early tile-check-floorplan \
+        tile-check-floorplan-bad tile-checks tile-checks-bad tile-check-utilization \
+        tile-check-utilization-bad tile-check-vt tile-check-vt-bad tile-check-clock \
+        tile-check-clock-bad tile-check-scan tile-check-scan-bad tile-signoff ci-tile clean-tile
 
 all: tile
 
-tile: tile-place tile-abstract tile-equiv tile-early tile-check-floorplan
+tile: tile-gds tile-views tile-equiv tile-early tile-check-floorplan tile-checks
 
 tile-synth: build/sdm_tile/1_synth.v
 tile-floorplan: build/sdm_tile/2_floorplan.odb
 tile-pdn: build/sdm_tile/3_pdn.odb
 tile-scan: build/sdm_tile/4_scan.odb
 tile-place: build/sdm_tile/5_place.odb
-tile-abstract: build/sdm_tile/views/ss.done
-tile-abstract-ff: build/sdm_tile/views/ff.done
+tile-cts: build/sdm_tile/6_cts.odb
+tile-route: build/sdm_tile/7_route.odb
+tile-final: build/sdm_tile/8_final.odb
+tile-gds: build/sdm_tile/final.gds
+tile-views: build/sdm_tile/views/ss.done build/sdm_tile/views/ff.done build/sdm_tile/views/tt.done
 tile-equiv: build/sdm_tile/equiv/passed
 tile-early: build/sdm_tile/early/passed
 tile-check-floorplan: build/sdm_tile/check_floorplan.log
+tile-checks: tile-check-utilization tile-check-vt tile-check-clock tile-check-scan
+tile-checks-bad: tile-check-floorplan-bad tile-check-utilization-bad tile-check-vt-bad tile-check-clock-bad \
+                 tile-check-scan-bad
 
 # CI: synthesis through placement, equivalence, the early sign-off run and the floorplan check.
 ci-tile: tile-place tile-equiv tile-early tile-check-floorplan
@@ -110,19 +122,53 @@ build/%/4_scan.odb: build/%/3_pdn.odb flow/%/scan.tcl $(stage_inputs)
 build/%/5_place.odb: build/%/4_scan.odb flow/%/place.tcl $(stage_inputs)
 	@echo "$@"; $(level_env) LIB_FILES="$(LIB_FILES_ss)" $(call run_layout,flow/$*/place.tcl,build/$*/logs/5_place.log)
 
-# Abstract and timing view of the placed block for the top's trial floorplan, one corner a
-# session: build/LEVEL/views/LEVEL.lef and LEVEL_CORNER.lib.
-build/%/views/ss.done: build/%/5_place.odb flow/%/abstract.tcl $(stage_inputs)
-	@mkdir -p build/$*/views
-	@echo "$@"; $(level_env) LIB_FILES="$(LIB_FILES_ss)" VIEW_CORNER=ss BLOCK_VIEW=1 \
-	  $(call run_layout,flow/$*/abstract.tcl,build/$*/logs/6_abstract_ss.log)
-	@touch $@
+# From the tree on, steps time the slow and the fast corner together.
+two_corners = LIB_FILES="$(LIB_FILES_ss)" FAST_LIB_FILES="$(LIB_FILES_ff)"
 
-build/%/views/ff.done: build/%/5_place.odb flow/%/abstract.tcl $(stage_inputs)
-	@mkdir -p build/$*/views
-	@echo "$@"; $(level_env) LIB_FILES="$(LIB_FILES_ff)" VIEW_CORNER=ff BLOCK_VIEW=1 \
-	  $(call run_layout,flow/$*/abstract.tcl,build/$*/logs/6_abstract_ff.log)
-	@touch $@
+build/%/6_cts.odb: build/%/5_place.odb flow/%/cts.tcl flow/common/clock.tcl $(stage_inputs)
+	@echo "$@"; $(level_env) $(two_corners) $(call run_layout,flow/$*/cts.tcl,build/$*/logs/6_cts.log)
+
+build/%/7_route.odb: build/%/6_cts.odb flow/%/route.tcl $(stage_inputs)
+	@echo "$@"; $(level_env) $(two_corners) $(call run_layout,flow/$*/route.tcl,build/$*/logs/7_route.log)
+
+# The final step writes 8_final.odb, final.def, final.v, final.spef and final.sdc.
+build/%/8_final.odb: build/%/7_route.odb flow/%/finish.tcl $(stage_inputs)
+	@echo "$@"; $(level_env) $(two_corners) $(call run_layout,flow/$*/finish.tcl,build/$*/logs/8_final.log)
+
+build/%/final.def build/%/final.v build/%/final.spef build/%/final.sdc: build/%/8_final.odb ;
+
+# GDS
+# The routed DEF with the kit's cell layouts; the tile holds no macro.
+build/%/final.gds: build/%/final.def flow/common/stream.py
+	@echo "$@"; klayout -zz -r flow/common/stream.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF)" \
+	  -rd gds="$(SC_GDS)" -rd routed=$< -rd top=$* -rd out=$@ > build/$*/logs/8_gds.log 2>&1 || \
+	  { tail -n 20 build/$*/logs/8_gds.log; exit 1; }
+	@tail -n 1 build/$*/logs/8_gds.log
+
+# HAND-OFF VIEWS
+# LEF and Liberty of the routed block, one corner a session, from the constraints without
+# drivers (BLOCK_VIEW): build/LEVEL/views/LEVEL.lef and LEVEL_CORNER.lib.
+# $(call make_view,CORNER)
+define make_view
+@mkdir -p build/$*/views
+@echo "$@"; $(level_env) LIB_FILES="$(LIB_FILES_$(1))" VIEW_CORNER=$(1) BLOCK_VIEW=1 \
+  $(call run_layout,flow/$*/views.tcl,build/$*/logs/9_views_$(1).log)
+@touch $@
+endef
+view_inputs = build/%/8_final.odb flow/%/views.tcl flow/common/clock.tcl $(stage_inputs)
+
+build/%/views/ss.done: $(view_inputs)
+	$(call make_view,ss)
+
+build/%/views/ff.done: $(view_inputs)
+	$(call make_view,ff)
+
+build/%/views/tt.done: $(view_inputs)
+	$(call make_view,tt)
+
+# The views by name, for the top's steps that read them.
+build/sdm_tile/views/sdm_tile.lef: build/sdm_tile/views/ss.done ;
+build/sdm_tile/views/sdm_tile_%.lib: build/sdm_tile/views/%.done ;
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan_en held low and the scan outputs,
@@ -156,3 +202,98 @@ tile-check-floorplan-bad: build/sdm_tile/5_place.odb tests/cases/bad_floorplan.t
 	  echo "the floorplan check passed a bad floorplan"; exit 1; \
 	fi
 	@grep -E "^FAIL|CHECK FAIL" build/sdm_tile/logs/check_floorplan_bad.log
+
+# PROJECT CHECKS
+# Targets of the specification that sign-off does not measure at the tile, on the routed tile.
+# Each check must fail on its bad input under tests/cases, which tile-checks-bad shows.
+CHECKS := build/sdm_tile/checks
+check_env = DESIGN_NAME=sdm_tile RESULTS_DIR=$(CURDIR)/build/sdm_tile SDC_FILE=$(CURDIR)/$(SDC_sdm_tile)
+
+# $(call expect_failure,VARIABLES,SCRIPT,LOG): the check must fail on a bad input and say why.
+define expect_failure
+@if $(check_env) $(1) $(openroad_cmd) $(2) > $(3) 2>&1; then echo "$(2) passed a bad input ($(3))"; exit 1; fi
+@grep -E "^FAIL" $(3)
+endef
+
+tile-check-utilization: $(CHECKS)/utilization.log
+tile-check-vt: $(CHECKS)/vt_mix.log
+tile-check-clock: $(CHECKS)/clock_ss.log $(CHECKS)/clock_ff.log
+tile-check-scan: $(CHECKS)/scan_shift.log
+
+# UTILIZATION
+$(CHECKS)/utilization.log: build/sdm_tile/4_scan.odb build/sdm_tile/final.def scripts/check_utilization.tcl
+	@mkdir -p $(@D)
+	@echo "$@"; $(check_env) CHECK_STAGE=start CHECK_DEF=build/sdm_tile/4_scan.def \
+	  $(call run_openroad,scripts/check_utilization.tcl,$@.start)
+	@$(check_env) CHECK_STAGE=final CHECK_DEF=build/sdm_tile/final.def $(call run_openroad,scripts/check_utilization.tcl,$@.final)
+	@cat $@.start $@.final > $@ && rm $@.start $@.final
+	@grep -E "^(PASS|FAIL)" $@
+
+tile-check-utilization-bad: build/sdm_tile/4_scan.odb tests/cases/small_core.tcl scripts/check_utilization.tcl
+	@mkdir -p $(CHECKS)
+	@$(check_env) CHECK_DEF=$(CHECKS)/small_core.def $(call run_openroad,tests/cases/small_core.tcl,$(CHECKS)/small_core.log)
+	$(call expect_failure,CHECK_STAGE=start CHECK_DEF=$(CHECKS)/small_core.def,scripts/check_utilization.tcl,$(CHECKS)/utilization_bad.log)
+
+# VT MIX
+$(CHECKS)/vt_mix.log: build/sdm_tile/final.def scripts/check_vt_mix.tcl
+	@mkdir -p $(@D)
+	@echo "$@"; $(check_env) CHECK_DEF=build/sdm_tile/final.def $(call run_openroad,scripts/check_vt_mix.tcl,$@)
+	@grep -E "^(PASS|FAIL)" $@
+
+tile-check-vt-bad: build/sdm_tile/final.def tests/cases/slvt_swap.tcl scripts/check_vt_mix.tcl
+	@mkdir -p $(CHECKS)
+	@$(check_env) CHECK_DEF=$(CHECKS)/slvt_swap.def $(call run_openroad,tests/cases/slvt_swap.tcl,$(CHECKS)/slvt_swap.log)
+	$(call expect_failure,CHECK_DEF=$(CHECKS)/slvt_swap.def,scripts/check_vt_mix.tcl,$(CHECKS)/vt_mix_bad.log)
+
+# CLOCK
+# One corner a session, with the routed tile's parasitics.
+$(CHECKS)/clock_%.log: build/sdm_tile/final.def build/sdm_tile/final.spef scripts/check_clock.tcl $(SDC_sdm_tile)
+	@mkdir -p $(@D)
+	@echo "$@"; $(check_env) LIB_FILES="$(LIB_FILES_$*)" CHECK_CORNER=$* CHECK_DEF=build/sdm_tile/final.def \
+	  CHECK_SPEF=build/sdm_tile/final.spef $(call run_openroad,scripts/check_clock.tcl,$@.tmp)
+	@mv $@.tmp $@
+	@grep -E "^(corner|PASS|FAIL)" $@
+
+tile-check-clock-bad: build/sdm_tile/final.def build/sdm_tile/final.spef tests/cases/slow_clock_buffer.tcl \
+                      scripts/check_clock.tcl
+	@mkdir -p $(CHECKS)
+	@$(check_env) CHECK_DEF=$(CHECKS)/slow_clock_buffer.def \
+	  $(call run_openroad,tests/cases/slow_clock_buffer.tcl,$(CHECKS)/slow_clock_buffer.log)
+	$(call expect_failure,LIB_FILES="$(LIB_FILES_ss)" CHECK_CORNER=ss CHECK_DEF=$(CHECKS)/slow_clock_buffer.def \
+	  CHECK_SPEF=build/sdm_tile/final.spef,scripts/check_clock.tcl,$(CHECKS)/clock_bad.log)
+
+# SCAN SHIFT
+# The routed netlist with cell models made from the kit's Liberty and our clock gate model. Each
+# chain must give back a random pattern after exactly its length in shift cycles.
+SCAN := build/sdm_tile/scan
+SCAN_LIBS := $(LIB_FILES_tt)
+scan_sources = $(SCAN)/cells.v models/ICGx1_ASAP7_75t_L.v $(1) scripts/scan_shift_tb.sv
+scan_flops = +scan_flops=$$(grep -cE '^ *SDFH' $(1))
+
+$(SCAN)/cells.v: $(SCAN_LIBS)
+	@mkdir -p $(@D)/libs
+	@echo "$@"; for lib in $(SCAN_LIBS); do zcat -f $$lib > $(@D)/libs/$$(basename $$lib .gz); done
+	@yosys -q -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(@D)/libs/$(notdir $(lib:.gz=));) \
+	  write_verilog -noattr $@" > $(@D)/cells.log 2>&1 || { tail -n 20 $(@D)/cells.log; exit 1; }
+
+$(CHECKS)/scan_shift.log: $(SCAN)/cells.v build/sdm_tile/final.v scripts/scan_shift_tb.sv models/ICGx1_ASAP7_75t_L.v
+	@mkdir -p $(@D)
+	@echo "$@"; $(sim_cmd) --top scan_shift_tb $(call scan_sources,build/sdm_tile/final.v) \
+	  $(call scan_flops,build/sdm_tile/final.v) > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep -E "^SCAN" $@
+
+tile-check-scan-bad: $(SCAN)/cells.v build/sdm_tile/final.v tests/cases/short_scan_chain.tcl scripts/scan_shift_tb.sv
+	@mkdir -p $(CHECKS)
+	@tclsh tests/cases/short_scan_chain.tcl build/sdm_tile/final.v $(SCAN)/short_chain.v
+	@if $(sim_cmd) --top scan_shift_tb $(call scan_sources,$(SCAN)/short_chain.v) \
+	  $(call scan_flops,$(SCAN)/short_chain.v) > $(CHECKS)/scan_shift_bad.log 2>&1; then \
+	  echo "the scan shift check passed a short chain"; exit 1; \
+	fi
+	@grep -E "SCAN FAIL" $(CHECKS)/scan_shift_bad.log
+
+# SIGN-OFF
+# A whole run takes the machine's memory for a while: one at a time.
+tile-signoff: build/sdm_tile/final.gds build/sdm_tile/final.def
+	signoff run -j $(NUM_CORES) signoff/sdm_tile.toml --out build/signoff/sdm_tile_full > build/sdm_tile/logs/10_signoff.log 2>&1; \
+	  status=$$?; tail -n 3 build/sdm_tile/logs/10_signoff.log; exit $$status

@@ -83,3 +83,26 @@ proc report_clock_estimate {name} {
   append_report $file {report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout}}
   append_report $file {report_checks -path_delay min -group_path_count 3 -format full_clock_expanded}
 }
+
+# Setup and hold at each corner of the session, one line a corner.
+proc report_corner_slacks {file} {
+  set channel [open $file a]
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    puts $channel [format "corner %s setup WNS %.2f TNS %.2f hold WNS %.2f TNS %.2f" $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+  close $channel
+}
+
+# Markers in a report of the router's checker, one "violation type" line each. A report that
+# was not written fails the step.
+proc count_markers {file} {
+  if {![file exists $file]} {
+    error "no checker report $file"
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}

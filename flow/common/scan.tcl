@@ -49,26 +49,45 @@ proc output_net {iterm} {
   return $net
 }
 
-# Takes a port off its net, drops the tie cells that only drove it, and puts it on new_net.
+# Takes a port off its net and puts it on new_net. The cells that drove only the port go.
 proc move_output_port {bterm new_net} {
   set old_net [$bterm getNet]
   $bterm disconnect
   $bterm connect $new_net
-  if {$old_net eq "NULL" || [llength [$old_net getBTerms]] > 0} {
+  drop_unread_net $old_net
+}
+
+# Destroys a net that no port or input reads, with the buffers, inverters and tie cells that
+# drove it, and so on back along their inputs.
+proc drop_unread_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
     return
   }
-  set loads [lmap iterm [$old_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  if {[llength $loads]} {
-    return
-  }
-  foreach iterm [$old_net getITerms] {
-    set inst [$iterm getInst]
-    $iterm disconnect
-    if {[[$inst getMaster] getType] eq "CORE_TIELOW" || [[$inst getMaster] getType] eq "CORE_TIEHIGH"} {
-      odb::dbInst_destroy $inst
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
     }
   }
-  odb::dbNet_destroy $old_net
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] ni {CORE_TIELOW CORE_TIEHIGH} && ![regexp {^(BUF|INV)} [$master getName]]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    drop_unread_net $input
+  }
 }
 
 # Stitches every scan flop (a cell with an SI pin) into chains by place. The flops are split by

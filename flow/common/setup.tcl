@@ -9,8 +9,19 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# One corner from LIB_FILES, or the slow and fast corners where FAST_LIB_FILES is given too.
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 set_thread_count $::env(NUM_CORES)
 
@@ -34,6 +45,9 @@ proc load_stage {name} {
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
   set_dont_use $::env(DONT_USE_CELLS)
   if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_layer_ranges

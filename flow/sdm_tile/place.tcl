@@ -5,7 +5,8 @@ load_stage 4_scan
 read_constraints
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routability_target \
+  -density $place_density
 
 # SCAN CHAINS
 # Stitched by place once the flops have one, so that the chains follow the placement.

@@ -48,6 +48,11 @@ set supply_pin_layer M6
 # The cells take 59% of the core once the ports have buffers. A target density of 0.65 spreads
 # them over the whole core and leaves local room for the clock tree and hold buffers.
 set place_density 0.65
+# Placement also spreads cells where routes would crowd, aiming the routes at 60% of the
+# tracks. Placed for timing alone, the middle of the core left 14 gcell edges over global
+# routing's reserve (vertical, x 43 to 58 um, y 16 to 21 um). Aimed at 80% and 75%, single
+# edges were still one track over, where the critical nets, clocks among them, went first.
+set place_routability_target 0.6
 
 # Repair before the clock tree aims 30 ps past the ideal clock. A port's budget starts at the
 # late arrival of one reference register and ends at the early arrival of the capturing one:
@@ -56,6 +61,41 @@ set place_density 0.65
 # lose less.
 set place_setup_margin 30
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# CLOCK TREE
+# Clock wires are estimated as M5 (19 ohm/um), the middle of the M4 to M6 range on which the
+# tree's trunks are routed, in place of the platform's clock figure of 51 ohm/um.
+set clock_wire_layer M5
+set clock_max_skew 10
+# The 48 point-register gates (ICGx1) drive 8 registers of bytes 0 and 1, spread over about
+# 15 um, or the 4 registers of byte 2 within 1 um. The tree builder buffers the first kind
+# behind the gate and starts the second kind too late to make up for their missing buffer,
+# which left byte 2 about 10 ps early at SS. Each gate of 4 registers or fewer gets its own
+# buffer, so that every gated branch has the same depth.
+set clock_gate_cells ICG*
+set gated_branch_registers 4
+set gated_branch_buffer BUFx4_ASAP7_75t_L
+
+# Repair after the tree keeps 10 ps of setup for routing. Hold keeps 5 ps, because the tile's
+# hold paths read 4 to 6 ps worse in flat timing of the slice than alone.
+set cts_setup_margin 10
+set hold_margin 5
+
+# ROUTING
+# Global routing keeps a quarter of every layer's tracks for what detailed routing needs around
+# pins and vias, as the platform does. Detailed routing starts only with no overflow and with
+# setup missed by at most route_start_wns, and it is cut after route_time_limit seconds, since
+# a route that has not closed by then is not converging and its markers say why.
+set global_route_adjustment 0.25
+set route_start_wns -10
+set route_time_limit 1800
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# FINISH
+# Rows are filled with plain filler cells of both flavours, since a gap takes the implant of the
+# cells beside it. Decap cells carry M1 shapes that can break spacing to wires that are
+# already routed.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # SCAN
 set scan_enable scan_en
