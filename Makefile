@@ -47,6 +47,8 @@ CLOCKS_sdm_tile := core_clk
 SCAN_ENABLE_sdm_tile := scan_en
 SCAN_OUTPUTS_sdm_tile := scan_out
 
+include flow/sdm_slice/slice.mk
+
 # Environment of every step of one level, from the level's name ($*).
 level_env = DESIGN_NAME=$* \
             RTL_FILES="$(RTL_$*)" \
@@ -61,7 +63,7 @@ stage_inputs = $$(SDC_$$*) flow/$$*/settings.tcl $(COMMON_TCL) $(wildcard tools/
 # The settings that the steps take from this file go into build/LEVEL/flow.env when make reads
 # it, and that file changes only with them, so that a step is redone when one of them changes
 # and not on every edit of the Makefile.
-LEVELS := sdm_tile
+LEVELS := sdm_tile sdm_slice
 flow_env = "$(RTL_$(1))" "$(LIB_FILES_ss)" "$(LIB_FILES_ff)" "$(SC_LEF)" "$(DONT_USE_CELLS)" \
            "$(SYNTH_DONT_USE_CELLS)" "$(NUM_CORES)"
 $(foreach level,$(LEVELS),$(shell mkdir -p build/$(level) && \
@@ -297,3 +299,28 @@ tile-check-scan-bad: $(SCAN)/cells.v build/sdm_tile/final.v tests/cases/short_sc
 tile-signoff: build/sdm_tile/final.gds build/sdm_tile/final.def
 	signoff run -j $(NUM_CORES) signoff/sdm_tile.toml --out build/signoff/sdm_tile_full > build/sdm_tile/logs/10_signoff.log 2>&1; \
 	  status=$$?; tail -n 3 build/sdm_tile/logs/10_signoff.log; exit $$status
+
+# CONTINUOUS INTEGRATION
+# The bench on both levels, the tile through its flow with equivalence and the early sign-off
+# run, the floorplan check with its bad input, the tile's own checks with theirs, and the
+# top's synthesis with its early sign-off run. Each step runs even when one before failed.
+CI_STEPS := ci-function-sdm_slice ci-function-sdm_tile ci-tile tile-check-floorplan-bad tile-checks \
+            tile-checks-bad slice-early
+
+.PHONY: ci ci-function-%
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "CI: $$passed passed, $$failed failed$${failures:+ (}$${failures# }$${failures:+)}"; \
+	test $$failed -eq 0
+
+# Lock, design and bench of one level, on the sources alone.
+ci-function-%: signoff/%.toml signoff/%.limits.toml designs/%.json
+	@mkdir -p build/ci
+	@signoff run signoff/$*.toml --only lock,design,bench --out build/ci/$*_function > build/ci/$*_function.log 2>&1 || \
+	  { tail -n 40 build/ci/$*_function.log; exit 1; }
+	@grep -E "^(FIGURE|SIGNOFF)|figure" build/ci/$*_function.log | tail -n 5
