@@ -56,3 +56,13 @@ Each row is one run that decided something. Figures are at SS with 5% derates an
      - 396 gcells (trial)
      - not run
      - 90,904 (core)
+   * - Tile: first route and sign-off
+     - tile
+     - 8b27d8c
+     - GDS, views, whole sign-off
+     - +12.8 (sign-off +50.7)
+     - 0
+     - +7.1 at FF (sign-off +7.7)
+     - 0
+     - 0
+     - 2,904 (cells and taps)
