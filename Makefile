@@ -58,7 +58,10 @@ level_env = DESIGN_NAME=$* \
             REPORTS_DIR=$(CURDIR)/build/$*/reports
 
 COMMON_TCL := $(wildcard flow/common/*.tcl)
-stage_inputs = $$(SDC_$$*) flow/$$*/settings.tcl $(COMMON_TCL) $(wildcard tools/hooks/*.tcl) build/%/flow.env
+# Each level's steps depend on the hooks that they source.
+HOOKS_sdm_tile := tools/hooks/constraints.tcl
+HOOKS_sdm_slice := tools/hooks/constraints.tcl tools/hooks/slice_repair.tcl
+stage_inputs = $$(SDC_$$*) flow/$$*/settings.tcl $(COMMON_TCL) $$(HOOKS_$$*) build/%/flow.env
 
 # The settings that the steps take from this file go into build/LEVEL/flow.env when make reads
 # it, and that file changes only with them, so that a step is redone when one of them changes

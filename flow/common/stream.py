@@ -21,16 +21,22 @@ if design is None:
 for cell in layout.each_cell():
     if cell.cell_index() != design.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+# A library's cells take the place of those of the same name, so that a block's GDS, which holds
+# the kit's cells too, adds no second copy of their shapes.
+library_options = pya.LoadLayoutOptions()
+library_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for library in gds.split():
-    layout.read(library)
+    layout.read(library, library_options)
 
 # TOP CELL ALONE
 streamed = pya.Layout()
 streamed.dbu = layout.dbu
 streamed.create_cell(top).copy_tree(design)
+# Macros that the kit gives no layout, named in empty, stay empty cells.
+allowed_empty = set(globals().get("empty", "").split())
 faults = []
 for cell in streamed.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name not in allowed_empty:
         faults.append(f"cell {cell.name} has no layout")
     if cell.name != top and cell.parent_cells() == 0:
         faults.append(f"cell {cell.name} is placed nowhere")

@@ -3,7 +3,8 @@
 # tile's scan_out pin to the scan ports at the west end of spine B: along its own spine, and
 # for spine A down the vertical spine first. Every flop joins the chain whose route passes
 # nearest, within an even share of the flops, and each segment is ordered along its route, so
-# that it ends at the flops beside its port.
+# that it ends at the flops beside its port. Sourced by place.tcl after the first global
+# placement, with flow/common/scan.tcl.
 
 # Position of (x, y) along a route of points: {distance along the route, distance off it, and
 # that distance signed by the side}.
@@ -87,7 +88,42 @@ proc link_chain {net elements} {
   return $net
 }
 
-proc plain_name {inst} { string map {\\ ""} [$inst getName] }
+# Puts an output port on the chain's last net. The port keeps the buffer that it was given
+# before placement, whose input is moved from the constant that the RTL drove to the chain.
+proc connect_scan_out {bterm net} {
+  set port_net [$bterm getNet]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$port_net getITerms]] != 1} {
+    move_output_port $bterm $net
+    return
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set old_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      drop_unread_net $old_net
+    }
+  }
+}
+
+proc lockup_latch {name cell clock_net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "no master $cell for the lockup latch"
+  }
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm CLK] connect [$block findNet $clock_net]
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $latch
+}
 
 proc stitch_top_chains {chains tile_chains spine_middle die_middle band tie tail lockup_cell order_file} {
   set block [ord::get_db_block]
@@ -134,9 +170,10 @@ proc stitch_top_chains {chains tile_chains spine_middle die_middle band tie tail
   }
 
   # LOCKUP SEGMENT
-  # The register port's flops form the first part of one spine A chain's segment, behind a
-  # lockup latch on core_clk. The latch is open while core_clk is low, so the first axi_clk flop
-  # sees the tile's last bit change half a cycle after the edge that launched it.
+  # The register port's flops form the first part of one spine A chain's segment. A lockup latch
+  # on core_clk stands before them and one on axi_clk after them, each open while its clock is
+  # low, so that a bit crossing between the two trees changes half a shift cycle after the edge
+  # that launched it and cannot race the other tree's edge.
   lassign {0 0} axi_x axi_y
   foreach inst $axi_flops {
     lassign [inst_centre $inst] x y
@@ -154,25 +191,25 @@ proc stitch_top_chains {chains tile_chains spine_middle die_middle band tie tail
     }
   }
   lassign [$tile_pin($axi_chain) getAvgXY] found pin_x pin_y
-  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_cell] scan_lockup_latch]
-  [$latch findITerm CLK] connect [$block findNet core_clk]
-  $latch setLocation $pin_x $pin_y
-  $latch setPlacementStatus PLACED
   set axi_order [order_nearest $axi_flops $pin_x $pin_y]
+  set latch_in [lockup_latch scan_lockup_core $lockup_cell core_clk {*}[inst_centre [lindex $axi_order 0]]]
+  set latch_out [lockup_latch scan_lockup_axi $lockup_cell axi_clk {*}[inst_centre [lindex $axi_order end]]]
+  global_connect
 
   # SHARES
   # Flops are handed out in order of regret, the one that loses most by its second choice
   # first, each to its nearest route with room. Where routes run together, within tie of
   # each other, the flop goes to the one with most room, so that every chain takes flops all
-  # along its route and the shared part next to the ports is spread over all of them. Segments are as even as the lockup segment
-  # allows: the chain that holds it takes that many fewer core flops.
-  set total [expr {[llength $core_flops] + [llength $axi_flops] + 1}]
+  # along its route and the shared part next to the ports is spread over all of them. Segments
+  # are as even as the lockup segment allows: the chain that holds it takes that many fewer
+  # core flops.
+  set total [expr {[llength $core_flops] + [llength $axi_flops] + 2}]
   set share [expr {($total + $chains - 1) / $chains}]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set room($chain) $share
     set members($chain) {}
   }
-  set room($axi_chain) [expr {$share - [llength $axi_flops] - 1}]
+  set room($axi_chain) [expr {$share - [llength $axi_flops] - 2}]
 
   # TAILS
   # Each segment ends in the flops nearest to the scan ports, which are shared out by height
@@ -252,10 +289,11 @@ proc stitch_top_chains {chains tile_chains spine_middle die_middle band tie tail
     }
     set elements {}
     if {$chain == $axi_chain} {
-      lappend elements [list $latch D Q latch]
+      lappend elements [list $latch_in D Q latch]
       foreach inst $axi_order {
         lappend elements [list $inst SI QN flop]
       }
+      lappend elements [list $latch_out D Q latch]
     }
     foreach inst [order_along $members($chain) $band] {
       lappend elements [list $inst SI QN flop]
@@ -266,7 +304,7 @@ proc stitch_top_chains {chains tile_chains spine_middle die_middle band tie tail
       lappend elements [list $inst SI QN flop]
     }
     set net [link_chain [output_net $tile_pin($chain)] $elements]
-    move_output_port $scan_out $net
+    connect_scan_out $scan_out $net
 
     set tile_name [plain_name [$tile_pin($chain) getInst]]
     set tile_chain [expr {$chain % $tile_chains}]
@@ -282,6 +320,7 @@ proc stitch_top_chains {chains tile_chains spine_middle die_middle band tie tail
     lappend lengths [llength $elements]
   }
   close $channel
+  set_dont_touch [get_cells [list [$latch_in getName] [$latch_out getName]]]
   puts "scan chains: lockup segment on chain $axi_chain ([llength $axi_flops] axi_clk flops)"
   return $lengths
 }

@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/../common/setup.tcl
 source $::env(FLOW_DIR)/../common/report.tcl
+source $::env(FLOW_DIR)/../common/scan.tcl
+source $::env(FLOW_DIR)/chains.tcl
 load_stage 4_scan
 read_constraints
 
@@ -196,7 +198,7 @@ proc single_load {net} {
   lindex $loads 0
 }
 
-proc output_net {inst} {
+proc driven_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getNet]
@@ -216,18 +218,18 @@ foreach {spine module prefix} {a u_dfb_stage_a dfb_in b u_dfb_stage_b dfb_out} {
     set x [pin_x $port]
     set y [expr {$middle($spine) + ($bit % 3 - 1) * $row_h}]
     fix_near $inst $x $y
-    set after [single_load [output_net $inst]]
+    set after [single_load [driven_net $inst]]
     if {$spine eq "a"} {
       # The inverter after stage A drives the long wire to stage B.
       if {[string match INV* [[$after getMaster] getName]]} {
         $after swapMaster $pass_inverter
       }
       fix_near $after $x [expr {$y + 3 * $row_h}]
-      set_dont_touch [get_nets [[output_net $after] getName]]
+      set_dont_touch [get_nets [[driven_net $after] getName]]
       fix_near [single_load [$port getNet]] $x [expr {$y + 4 * $row_h}]
     } else {
       fix_near $after $x [expr {$y - 3 * $row_h}]
-      set buffer [single_load [output_net $after]]
+      set buffer [single_load [driven_net $after]]
       fix_near $buffer $x [expr {$y - 4 * $row_h}]
     }
     set_dont_touch [get_nets [[$port getNet] getName]]
@@ -237,15 +239,14 @@ foreach {spine module prefix} {a u_dfb_stage_a dfb_in b u_dfb_stage_b dfb_out} {
 }
 
 # TILE BUSES
-# Every bit that reaches the tiles of more than one spine half is split into the plan's tree: a
-# buffer in the junction of each spine, and below it a buffer in the middle of each spine half
-# for the four tiles there. Left to itself, repair chained the buffers of such a net through the
-# tiles in turn, back and forth along the spines. The tree's buffers are fixed in place, and
-# repair repeats the branches between them.
-proc spine_half {tile} {
-  format "%s_%s" [expr {$tile >> 3 ? "b" : "a"}] [expr {$tile & 2 ? "east" : "west"}]
-}
-
+# Every bit that reaches the tiles of more than one spine half is split into a tree along the
+# spines: a buffer in the junction of each spine, and from it a buffer for each column, first
+# the inner and then the outer one, in the middle of the spine at the x of the column's pins. A
+# column's two tiles are mirrored about the spine, so its buffer drives two pins straight up
+# and down. Left to itself, repair chained the buffers of such a net through the tiles in turn.
+# A buffer for each spine half at its mean x made the inner column's bits run out to the middle
+# of the half and back, 140 ps late on global routes. The tree's buffers are fixed in place,
+# and repair repeats the branches between them.
 proc mean_x {pins} {
   set sum 0
   foreach pin $pins {
@@ -269,20 +270,25 @@ proc tree_buffer {net pins cell x y name} {
 set bus_loads [dict create]
 foreach tile [get_cells -filter "ref_name == sdm_tile"] {
   regexp {g_tile\[([0-9]+)\]} [get_full_name $tile] -> t
+  set spine [expr {$t >> 3 ? "b" : "a"}]
   foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
     if {[regexp $bus_tree_pins [get_property $pin lib_pin_name]]} {
-      dict lappend bus_loads [get_full_name [get_nets -of_objects $pin]] [spine_half $t] $pin
+      dict lappend bus_loads [get_full_name [get_nets -of_objects $pin]] $spine [expr {$t & 3}] $pin
     }
   }
 }
 
+# Columns from the junction outward on each side.
+set sides {west {1 0} east {2 3}}
 set tree_buffers {}
 set die_middle [expr {[[$block getDieArea] xMax] / 2}]
 set trees 0
 dict for {net loads} $bus_loads {
+  set columns [dict create]
   set halves [dict create]
-  foreach {half pin} $loads {
-    dict lappend halves $half $pin
+  foreach {spine column pin} $loads {
+    dict lappend columns $spine$column $pin
+    dict set halves $spine[expr {$column >> 1}] 1
   }
   if {[dict size $halves] < 2} {
     continue
@@ -290,10 +296,18 @@ dict for {net loads} $bus_loads {
   incr trees
   foreach spine {a b} {
     set feeds {}
-    foreach side {west east} {
-      if {[dict exists $halves ${spine}_$side]} {
-        set pins [dict get $halves ${spine}_$side]
-        lappend feeds [tree_buffer $net $pins $bus_leaf_cell [mean_x $pins] $middle($spine) bus${trees}_${spine}_$side]
+    dict for {side order} $sides {
+      set next {}
+      foreach column [lreverse $order] {
+        if {![dict exists $columns $spine$column]} {
+          continue
+        }
+        set pins [dict get $columns $spine$column]
+        set next [tree_buffer $net [concat $pins $next] $bus_leaf_cell [mean_x $pins] $middle($spine) \
+          bus${trees}_$spine$column]
+      }
+      if {[llength $next]} {
+        lappend feeds $next
       }
     }
     if {[llength $feeds]} {
@@ -312,6 +326,12 @@ set_effort $repair_effort
 # GLOBAL PLACEMENT
 run_hook pre_global_place
 global_placement {*}$place_options -density $place_density
+
+# SCAN CHAINS
+# Stitched once the flops have places, so that each top segment follows its route to the ports.
+set lengths [stitch_top_chains $scan_chains $tile_scan_chains [dict create a $middle(a) b $middle(b)] $die_middle \
+  $scan_step $scan_tie $scan_tail $lockup_cell $reports/5_place_chains.tsv]
+puts "scan chains, top segments: $lengths"
 
 # REPAIR
 estimate_parasitics -placement

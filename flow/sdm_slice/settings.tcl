@@ -89,10 +89,48 @@ set bus_leaf_cell BUFx8_ASAP7_75t_L
 set pass_inverter_cell INVx5_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
+# CLOCK TREE
+# Clock wires are estimated as M5, as in the tile. The tree is held to 30 ps of skew between
+# the tile's registers, which the tile's views give as insertion delay at its clock pin, and
+# the top's. Repair keeps 10 ps of setup for routing, and 5 ps of hold for the tile's paths,
+# which read worse in flat timing than at the tile alone.
+set clock_wire_layer M5
+set clock_max_skew 30
+set tile_cell sdm_tile
+set tile_clock core_clk
+set macro_cell fakeregfile_128x64
+set macro_read_clock rclk
+set cts_setup_margin 10
+set hold_margin 5
+set root_delay_cell BUFx4_ASAP7_75t_L
+set root_delay_tolerance 10
+
 # SCAN
 set scan_enable scan_en
+# Each of the 32 chains runs through one tile chain of 1,140 flops and then about 155 of the
+# top's flops. A segment crosses its route in steps of 20 rows, routes within 10 um of each
+# other count as equally near, and the last 4 flops of each segment are those nearest to its
+# scan_out port.
+set scan_chains 32
+set tile_scan_chains 2
+set scan_step 5.4
+set scan_tie 10.0
+set scan_tail 4
+set lockup_cell DLLx1_ASAP7_75t_L
 set scan_map {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
+
+# ROUTING
+# Global routing keeps a quarter of every layer's tracks for detailed routing, as in the tile.
+# Detailed routing starts only with no overflow and with setup missed by at most
+# route_start_wns on global routes, and it is cut after route_time_limit seconds.
+set global_route_adjustment 0.25
+set route_start_wns -10
+set route_time_limit 2400
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -21,10 +21,19 @@ SLICE_LEF := $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MAC
 SLICE_LIB_ss := $(LIB_FILES_ss) $(DRIVER_LIB_ss) $(TILE_LIB_ss) $(MACRO_LIB)
 slice_env = SC_LEF="$(SLICE_LEF)" LIB_FILES="$(SLICE_LIB_ss)" DONT_USE_CELLS="$(DONT_USE_CELLS) *_ASAP7_75t_R"
 
+# From the tree on, steps time the slow and the fast corner together, each with the tile's view
+# and the driver's library of that corner. The macro has only its typical view, at both.
+TILE_LIB_ff := $(TILE_VIEWS)/sdm_tile_ff.lib
+DRIVER_LIB_ff := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+SLICE_LIB_ff := $(LIB_FILES_ff) $(DRIVER_LIB_ff) $(TILE_LIB_ff) $(MACRO_LIB)
+slice_two_corners = $(slice_env) FAST_LIB_FILES="$(SLICE_LIB_ff)"
+
 SLICE := build/sdm_slice
 slice_inputs = $(stage_inputs) $(TILE_LEF) $(TILE_LIB_ss)
+slice_clock_inputs = $(slice_inputs) $(TILE_LIB_ff) flow/common/clock.tcl flow/sdm_slice/clock.tcl
 
-.PHONY: slice slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-early slice-picture clean-slice
+.PHONY: slice slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-route slice-final \
+        slice-gds slice-early slice-picture clean-slice
 
 slice: slice-place slice-early slice-picture
 
@@ -33,11 +42,16 @@ slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-pdn: $(SLICE)/3_pdn.odb
 slice-scan: $(SLICE)/4_scan.odb
 slice-place: $(SLICE)/5_place.odb
+slice-cts: $(SLICE)/6_cts.odb
+slice-route: $(SLICE)/7_route.odb
+slice-final: $(SLICE)/8_final.odb
+slice-gds: $(SLICE)/final.gds
 slice-early: $(SLICE)/early/passed
 slice-picture: $(SLICE)/placed.png
 
 clean-slice:
-	rm -rf $(SLICE)/1_synth* $(SLICE)/[2-5]_* $(SLICE)/early $(SLICE)/logs $(SLICE)/reports $(SLICE)/placed.png
+	rm -rf $(SLICE)/1_synth* $(SLICE)/[2-8]_* $(SLICE)/final.* $(SLICE)/early $(SLICE)/logs $(SLICE)/reports \
+	  $(SLICE)/placed.png
 
 # SYNTHESIS
 # Synthesis gets 150 ps of setup margin beyond the uncertainty, so that it builds the merges'
@@ -64,6 +78,29 @@ $(SLICE)/4_scan.odb: build/%/4_scan.odb: build/%/3_pdn.odb flow/%/scan.tcl $(sli
 
 $(SLICE)/5_place.odb: build/%/5_place.odb: build/%/4_scan.odb flow/%/place.tcl $(slice_inputs)
 	$(level_env) $(slice_env) $(call run_layout,flow/$*/place.tcl,build/$*/logs/5_place.log)
+
+$(SLICE)/6_cts.odb: build/%/6_cts.odb: build/%/5_place.odb flow/%/cts.tcl $(slice_clock_inputs)
+	$(level_env) $(slice_two_corners) $(call run_layout,flow/$*/cts.tcl,build/$*/logs/6_cts.log)
+
+$(SLICE)/7_route.odb: build/%/7_route.odb: build/%/6_cts.odb flow/%/route.tcl $(slice_clock_inputs)
+	$(level_env) $(slice_two_corners) $(call run_layout,flow/$*/route.tcl,build/$*/logs/7_route.log)
+
+# The final step writes 8_final.odb, final.def, final.v, final.spef and final.sdc.
+$(SLICE)/8_final.odb: build/%/8_final.odb: build/%/7_route.odb flow/%/finish.tcl $(slice_clock_inputs)
+	$(level_env) $(slice_two_corners) $(call run_layout,flow/$*/finish.tcl,build/$*/logs/8_final.log)
+
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.sdc: $(SLICE)/8_final.odb ;
+
+# GDS
+# The routed DEF with the kit's cell layouts and the tile's GDS. The table macro has no layout
+# in the kit, so its cell stays empty, and sign-off takes it as a black box.
+TILE_GDS := build/sdm_tile/final.gds
+
+$(SLICE)/final.gds: $(SLICE)/final.def flow/common/stream.py $(TILE_GDS)
+	klayout -zz -r flow/common/stream.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SLICE_LEF)" \
+	  -rd gds="$(SC_GDS) $(TILE_GDS)" -rd empty=fakeregfile_128x64 -rd routed=$< -rd top=sdm_slice -rd out=$@ \
+	  > $(SLICE)/logs/8_gds.log 2>&1 || { tail -n 20 $(SLICE)/logs/8_gds.log; exit 1; }
+	tail -n 1 $(SLICE)/logs/8_gds.log
 
 # CHECKS
 # The early sign-off run reads the synthesized netlist until the top's chains are stitched.
