@@ -12,6 +12,7 @@ module sdm_tb;
   localparam int MAX_CYCLES = 24000;
   localparam int MAX_ERRORS = 8;
   localparam int ACCESS_TIMEOUT = 400;   // core cycles without a handshake before a wait fails
+  localparam int NO_VALUE = -1000;       // no component value reaches the bin
 
   // RESPONSES
   localparam logic [1:0] OKAY = 2'b00;
@@ -255,6 +256,7 @@ module sdm_tb;
   int bready_hold;
   int rready_hold;
   int ready_low_percent;
+  bit present_in_reset;                  // AW, W and AR stay presented while axi_rst_n is low
   logic [511:0] dfb_history [HISTORY];
 
   // RECORDS
@@ -354,6 +356,7 @@ module sdm_tb;
       bready_hold = 0;
       rready_hold = 0;
       ready_low_percent = 0;
+      present_in_reset = 1'b0;
       for (int i = 0; i < MAX_CYCLES; i++) begin
         out_valid_seen[i] = 1'b0;
         in_valid_sent[i] = 1'b0;
@@ -820,6 +823,15 @@ endtask
       m = edge_index;
 
       if (axi_rst_n === 1'b0) begin
+        // The ready and valid outputs are gated without a register, so no handshake completes
+        // at an edge that samples the reset low, the first one included.
+        if ((axi_awvalid === 1'b1 && axi_awready !== 1'b0) || (axi_wvalid === 1'b1 && axi_wready !== 1'b0) ||
+            (axi_arvalid === 1'b1 && axi_arready !== 1'b0) || (axi_bvalid !== 1'b0 && axi_bready === 1'b1) ||
+            (axi_rvalid !== 1'b0 && axi_rready === 1'b1))
+          fail($sformatf("a handshake completes at an edge that samples axi_rst_n low (valid %b, ready %b for aw w ar b r)",
+                         {axi_awvalid, axi_wvalid, axi_arvalid, axi_bvalid, axi_rvalid},
+                         {axi_awready, axi_wready, axi_arready, axi_bready, axi_rready}));
+
         // The master abandons the other half of a half-accepted write.
         if (slave_state inside {S_WRITE, S_BRESP, S_READ, S_RRESP})
           accesses[current_id].dropped = 1'b1;
@@ -977,9 +989,9 @@ endtask
       axi_reset_mark[(m + 2) % RING] = 1'b0;
       next_axi_rst_n = !reset_next;
 
-      aw_on = !reset_next && aw_queue.size() > 0 && aw_age >= accesses[aw_queue[0]].address_delay;
-      w_on = !reset_next && w_queue.size() > 0 && w_age >= accesses[w_queue[0]].data_delay;
-      ar_on = !reset_next && ar_queue.size() > 0 && ar_age >= accesses[ar_queue[0]].address_delay;
+      aw_on = (!reset_next || present_in_reset) && aw_queue.size() > 0 && aw_age >= accesses[aw_queue[0]].address_delay;
+      w_on = (!reset_next || present_in_reset) && w_queue.size() > 0 && w_age >= accesses[w_queue[0]].data_delay;
+      ar_on = (!reset_next || present_in_reset) && ar_queue.size() > 0 && ar_age >= accesses[ar_queue[0]].address_delay;
       if (aw_queue.size() > 0 && !aw_on)
         aw_age++;
       if (w_queue.size() > 0 && !w_on)
@@ -1375,6 +1387,61 @@ accesses[id].done = 1'b0;
       return demap(lane_rows(lane, page, bin_index), points);
     endfunction
 
+    // A component value that quantizes to bin with this gain, or NO_VALUE.
+    static function int x_for_bin(logic [7:0] gain, int bin);
+      for (int x = -128; x < 128; x++)
+        if (int'(quantize(8'(x), gain)) == bin)
+          return x;
+      return NO_VALUE;
+    endfunction
+
+    // One sample whose lane reads the given row and whose LLRs differ between the row as the
+    // model holds it and the row given as other, so that the outcome of a write to it shows.
+    // The row's page is made active first. The other components read rows of first_bin to
+    // last_bin, or bin 32 where the page's gain cannot reach them.
+    static task probe_row(int macro, int row, row_t other, int first_bin, int last_bin);
+      int lane;
+      int component;
+      int page;
+      int bin;
+      bit found;
+      logic [32*LANES-1:0] data;
+      lane = macro / COMPONENTS;
+      component = macro % COMPONENTS;
+      page = row / BINS;
+      bin = row % BINS;
+      if (int'(active_page) != page)
+        write_register(CTRL_ADDRESS, 32'(page));
+      if (x_for_bin(gains[page][component], bin) == NO_VALUE)
+        fail($sformatf("bench: gain %0d cannot reach bin %0d of macro %0d", gains[page][component], bin, macro));
+      found = 1'b0;
+      data = '0;
+      for (int tries = 0; tries < 400 && !found; tries++) begin
+        logic [COMPONENTS-1:0][5:0] bin_index;
+        lane_rows_t rows;
+        lane_rows_t other_rows;
+        for (int l = 0; l < LANES; l++)
+          for (int c = 0; c < COMPONENTS; c++) begin
+            int x;
+            x = x_for_bin(gains[page][c], (l == lane && c == component) ? bin : random_range(first_bin, last_bin));
+            if (x == NO_VALUE)
+              x = 0;
+            data[32*l + 8*c +: 8] = 8'(x);
+            if (l == lane)
+              bin_index[c] = quantize(8'(x), gains[page][c]);
+          end
+        rows = lane_rows(lane, page, bin_index);
+        other_rows = rows;
+        other_rows[component] = other;
+        found = (lane_llrs(demap(rows, points), shifts[page]) != lane_llrs(demap(other_rows, points), shifts[page]));
+      end
+      if (!found)
+        fail($sformatf("bench: no sample tells the two contents of row %0d of macro %0d apart", row, macro));
+      push_sample(data);
+      wait_samples();
+      cycles(16);
+    endtask
+
     // WORKLOAD
     // Full random tables on both pages, a full map and random gains and shifts, with sustained
     // traffic from the first page swap to well after the second. Gains of 20 to 44 spread x over
@@ -1671,6 +1738,92 @@ accesses[id].done = 1'b0;
       expect_dropped(id);
       read_register(gain_address(1, 1), value);
 
+      // Each register kind with the reset on the axi edge after H, and on the edge at which
+      // its B would first be taken with bready high. The write takes effect once and gets no
+      // B. For GAIN, SHIFT and POINT a write of another value right after shows that it is
+      // not replayed.
+      for (int late = 0; late < 2; late++) begin
+        int component;
+        int macro;
+        int row;
+        int half;
+        int point;
+        row_t old_row;
+        logic [31:0] data;
+
+        id = post_write(CTRL_ADDRESS, 32'(!active_page));
+        hook_axi_reset(id, late ? 4 : 2, 1);
+        expect_dropped(id);
+        read_register(CTRL_ADDRESS, value);
+        cycles(20);
+
+        component = random_below(COMPONENTS);
+        id = post_write(gain_address(!active_page, component), 32'h1);
+        hook_axi_reset(id, late ? 4 : 2, 1);
+        expect_dropped(id);
+        read_register(gain_address(!active_page, component), value);
+        write_register(gain_address(!active_page, component), 32'h3);
+        read_register(gain_address(!active_page, component), value);
+
+        id = post_write(shift_address(!active_page), 32'(random_range(0, 3)));
+        hook_axi_reset(id, late ? 4 : 2, 1);
+        expect_dropped(id);
+        read_register(shift_address(!active_page), value);
+        write_register(shift_address(!active_page), 32'(random_range(4, 7)));
+        read_register(shift_address(!active_page), value);
+
+        point = random_below(POINTS);
+        id = post_write(point_address(point), test_random());
+        hook_axi_reset(id, late ? 6 : 2, 1);
+        expect_dropped(id);
+        read_register(point_address(point), value);
+        write_register(point_address(point), test_random());
+        read_register(point_address(point), value);
+
+        // The row then goes live, and one sample tells whether it was written.
+        macro = random_below(COMPONENTS * LANES);
+        row = 64 * int'(!active_page) + 32;
+        half = random_below(2);
+        old_row = table_rows[macro][row];
+        data = ~old_row[32*half +: 32];
+        id = post_write(table_address(macro / COMPONENTS, macro % COMPONENTS, row / 64, 32, half), data);
+        hook_axi_reset(id, late ? 4 : 2, 1);
+        expect_dropped(id);
+        probe_row(macro, row, old_row, 29, 35);
+      end
+
+      // AW, W and AR presented from the first cycle of a reset are not taken at its edges,
+      // and are accepted at the edge that ends the first cycle after it.
+      present_in_reset = 1'b1;
+      axi_reset(1);
+      void'(post_write(gain_address(!active_page, 0), 32'h2));
+      wait_idle();
+      axi_reset(2);
+      void'(post_read(point_address(random_below(POINTS))));
+      wait_idle();
+      axi_reset(1);
+      void'(post_read(gain_address(!active_page, 0)));
+      void'(post_write(point_address(random_below(POINTS)), test_random()));
+      wait_idle();
+      present_in_reset = 1'b0;
+
+      // A POINT read lost to a reset while its data is on the way, then a read of a point in
+      // another tile, or a write, accepted in the first cycle after the reset.
+      for (int i = 0; i < 8; i++) begin
+        int point;
+        int next_id;
+        point = random_below(POINTS);
+        id = post_read(point_address(point));
+        hook_axi_reset(id, 2 + 2 * (i % 3), 1);
+        if (i % 2)
+          next_id = post_write(point_address(point ^ (16 * random_range(1, 15))), test_random(), 4'hf, 2, 2);
+        else
+          next_id = post_read(point_address(point ^ (16 * random_range(1, 15))));
+        expect_dropped(id);
+        if (!accesses[next_id].done)
+          fail($sformatf("bench: access %0d after the reset got no response", next_id));
+      end
+
       // A longer reset in traffic, then a write in its first cycle after.
       axi_reset(5);
       void'(post_write(shift_address(1), 32'h7));
@@ -1757,6 +1910,50 @@ accesses[id].done = 1'b0;
       hook_core_reset(id, -1, 1);
       wait_access(id);
       read_register(gain_address(1, 3), value);
+
+      // Reads executed at the first edge after a one-cycle reset get the reset values.
+      id = post_read(gain_address(1, 2));
+      hook_core_reset(id, 0, 1);
+      wait_access(id);
+      id = post_read(shift_address(1));
+      hook_core_reset(id, 0, 1);
+      wait_access(id);
+
+      // One-cycle resets from H-1 to H+3 around a GAIN write and a TABLE write to the idle
+      // page, with either page active. Odd offsets fall between axi edges, even ones on an axi
+      // edge. A reset up to H leaves page 0 active at H+1, so a write to page 0 is refused.
+      // Each row then goes live, and one sample tells whether it was written.
+      for (int active = 0; active < 2; active++)
+        for (int offset = -1; offset <= 3; offset++) begin
+          int component;
+          int macro;
+          int row;
+          int half;
+          row_t old_row;
+          row_t new_row;
+          logic [31:0] data;
+
+          write_register(CTRL_ADDRESS, 32'(active));
+          component = random_below(COMPONENTS);
+          id = post_write(gain_address(1 - active, component), 32'(random_range(16, 31)));
+          hook_core_reset(id, offset, 1);
+          wait_access(id);
+          read_register(gain_address(0, component), value);
+          read_register(gain_address(1, component), value);
+
+          write_register(CTRL_ADDRESS, 32'(active));
+          macro = random_below(COMPONENTS * LANES);
+          row = 64 * (1 - active) + random_range(29, 35);
+          half = random_below(2);
+          old_row = table_rows[macro][row];
+          data = ~old_row[32*half +: 32];
+          new_row = old_row;
+          new_row[32*half +: 32] = data;
+          id = post_write(table_address(macro / COMPONENTS, macro % COMPONENTS, 1 - active, row % 64, half), data);
+          hook_core_reset(id, offset, 1);
+          wait_access(id);
+          probe_row(macro, row, (accesses[id].expected_resp == OKAY) ? old_row : new_row, 29, 35);
+        end
 
       // Table writes to page 1 under the same resets, seen later through the LLRs.
       id = post_write(table_address(0, 0, 1, 31, 0), test_random());
@@ -2001,6 +2198,15 @@ accesses[id].done = 1'b0;
       id = post_write(CTRL_ADDRESS, 32'h0);
       bready_hold = 3;
       wait_idle();
+
+      // A POINT read waiting behind a POINT write to a point of another tile.
+      for (int i = 0; i < 8; i++) begin
+        int point;
+        point = random_below(POINTS);
+        read_id = post_read(point_address(point));
+        id = post_write(point_address(point ^ (16 * random_range(1, 15))), test_random());
+        wait_idle();
+      end
 
       // A read accepted one cycle before a write returns the old value.
       read_id = post_read(gain_address(1, 1));
