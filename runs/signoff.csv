@@ -1,0 +1,16 @@
+name,figure,value
+sdm_tile,bench_dfb_latency_cycles,2
+sdm_tile,bench_latency_cycles,14
+sdm_tile,bench_symbols_per_cycle,2
+sdm_tile,cell_area_um2,2883.59
+sdm_tile,core_area_um2,4852.34
+sdm_tile,die_area_um2,5009.69
+sdm_tile,excepted_endpoints,0
+sdm_tile,exceptions,2
+sdm_tile,hold_slack_ns,0.007662
+sdm_tile,period_ns,0.889
+sdm_tile,power_mw,8.61151
+sdm_tile,setup_slack_ns,0.050729
+sdm_tile,synth_cells,18467
+sdm_tile,timed_endpoints,9652
+sdm_tile,wire_length_um,147427
