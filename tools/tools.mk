@@ -38,3 +38,5 @@ endef
 # SIMULATION
 # Four states and no delays. The cell models made from Liberty carry no time unit of their own.
 sim_cmd = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --threads $(NUM_CORES)
+# $(call sim_cmd_threads,N): the same on N threads, for runs and builds beside other jobs.
+sim_cmd_threads = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --threads $(1) --build-threads $(1)
