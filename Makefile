@@ -48,6 +48,7 @@ SCAN_ENABLE_sdm_tile := scan_en
 SCAN_OUTPUTS_sdm_tile := scan_out
 
 include flow/sdm_slice/slice.mk
+include scripts/checks.mk
 
 # Environment of every step of one level, from the level's name ($*).
 level_env = DESIGN_NAME=$* \
