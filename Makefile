@@ -47,6 +47,13 @@ CLOCKS_sdm_tile := core_clk
 SCAN_ENABLE_sdm_tile := scan_en
 SCAN_OUTPUTS_sdm_tile := scan_out
 
+# Inputs of every layout step. The levels' make files use them in their rules, so they come first.
+COMMON_TCL := $(wildcard flow/common/*.tcl)
+# Each level's steps depend on the hooks that they source.
+HOOKS_sdm_tile := tools/hooks/constraints.tcl
+HOOKS_sdm_slice := tools/hooks/constraints.tcl tools/hooks/slice_repair.tcl
+stage_inputs = $$(SDC_$$*) flow/$$*/settings.tcl $(COMMON_TCL) $$(HOOKS_$$*) build/%/flow.env
+
 include flow/sdm_slice/slice.mk
 include scripts/checks.mk
 
@@ -58,11 +65,6 @@ level_env = DESIGN_NAME=$* \
             RESULTS_DIR=$(CURDIR)/build/$* \
             REPORTS_DIR=$(CURDIR)/build/$*/reports
 
-COMMON_TCL := $(wildcard flow/common/*.tcl)
-# Each level's steps depend on the hooks that they source.
-HOOKS_sdm_tile := tools/hooks/constraints.tcl
-HOOKS_sdm_slice := tools/hooks/constraints.tcl tools/hooks/slice_repair.tcl
-stage_inputs = $$(SDC_$$*) flow/$$*/settings.tcl $(COMMON_TCL) $$(HOOKS_$$*) build/%/flow.env
 
 # The settings that the steps take from this file go into build/LEVEL/flow.env when make reads
 # it, and that file changes only with them, so that a step is redone when one of them changes
@@ -159,7 +161,9 @@ define make_view
 @mkdir -p build/$*/views
 @echo "$@"; $(level_env) LIB_FILES="$(LIB_FILES_$(1))" VIEW_CORNER=$(1) BLOCK_VIEW=1 \
   $(call run_layout,flow/$*/views.tcl,build/$*/logs/9_views_$(1).log)
-@touch $@
+@touch $@ && for view in build/$*/views/$*_$(1).lib build/$*/views/$*.lef; do \
+  if [ -f $$view ]; then touch -r $@ $$view; fi; \
+done
 endef
 view_inputs = build/%/8_final.odb flow/%/views.tcl flow/common/clock.tcl $(stage_inputs)
 
@@ -172,7 +176,8 @@ build/%/views/ff.done: $(view_inputs)
 build/%/views/tt.done: $(view_inputs)
 	$(call make_view,tt)
 
-# The views by name, for the top's steps that read them.
+# The views by name, for the top's steps that read them. Each session's views take the time of
+# its .done file, so that they are not older than it.
 build/sdm_tile/views/sdm_tile.lef: build/sdm_tile/views/ss.done ;
 build/sdm_tile/views/sdm_tile_%.lib: build/sdm_tile/views/%.done ;
 
