@@ -46,7 +46,9 @@ report_slice_clocks $balance
 # buffers alone.
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

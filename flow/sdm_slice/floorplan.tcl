@@ -161,15 +161,16 @@ spread_pins [ports_named dfb_out] $pin_layer_pass south $pass_margin [expr {$die
 
 spread_pins [ports_named {axi_[a-z]+}] $pin_layer_register north [expr {$x_vspine0 + 2}] [expr {$x_vspine1 - 2}]
 
-# The register port's reset gates the ready outputs without a register, so it enters at the
-# north end of the west edge, nearest to the register port. The core reset and the clocks enter
-# at the row channel, level with the middle of the die.
+# The resets enter at the north end of the west edge, nearest to the register port, whose ready
+# outputs the register port's reset gates without a register, and to the configuration
+# registers, which hold 118 of the core reset's 131 loads. The clocks enter at the row channel,
+# level with the middle of the die.
 set y_spine_a_mid [expr {($y_spine_a0 + $y_spine_a1) / 2}]
 set y_spine_b_mid [expr {($y_spine_b0 + $y_spine_b1) / 2}]
 spread_pins [concat [ports_named in_valid] [ports_named in_data]] $pin_layer_side west \
   [expr {$y_spine_a_mid - 12}] [expr {$y_spine_a_mid + 12}]
-spread_pins [ports_named axi_rst_n] $pin_layer_side west [expr {$y_spine_a1 - 4}] [expr {$y_spine_a1 - 2}]
-spread_pins [list core_clk axi_clk core_rst_n] $pin_layer_side west [expr {$y_channel0 + 2}] [expr {$y_channel1 - 2}]
+spread_pins [list core_rst_n axi_rst_n] $pin_layer_side west [expr {$y_spine_a1 - 6}] [expr {$y_spine_a1 - 2}]
+spread_pins [list core_clk axi_clk] $pin_layer_side west [expr {$y_channel0 + 2}] [expr {$y_channel1 - 2}]
 spread_pins [concat [ports_named scan_en] [ports_named scan_in] [ports_named scan_out]] $pin_layer_side west \
   [expr {$y_spine_b_mid - 12}] [expr {$y_spine_b_mid + 12}]
 spread_pins [concat [ports_named out_valid] [ports_named out_llr]] $pin_layer_side east \

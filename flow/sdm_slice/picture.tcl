@@ -8,8 +8,10 @@ read_lef $::env(TILE_LEF)
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros alone, without the supply mesh, the wires and the fences drawn over them. At
-# 0.12 um a pixel a cell row is two pixels tall, enough for the cells to be drawn.
-save_image -resolution 0.12 \
+# 0.12 um a pixel a cell row is two pixels tall, enough for the cells to be drawn. The README's
+# picture is drawn at 0.45 um a pixel, about 1,000 pixels wide.
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.12}]
+save_image -resolution $resolution \
   -display_option {Layers/* false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \

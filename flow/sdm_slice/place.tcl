@@ -238,6 +238,72 @@ foreach {spine module prefix} {a u_dfb_stage_a dfb_in b u_dfb_stage_b dfb_out} {
   puts "pass-through $module: $fixed bits fixed under their pins"
 }
 
+# CORE RESET
+# Synthesis gives the core reset one inverter tree for all its loads, and placement puts that
+# tree beside the configuration registers and the control line in the vertical spine, where
+# all loads but one stand. The input stage's valid register at the west end of spine A was then
+# reached through the vertical spine and back, about 350 um for a register 30 um from the pin.
+# The gates of the west stages that take the reset are fed from the port's buffer instead,
+# through an inverter of their own where the tree inverted the reset an odd number of times.
+proc is_inverter {inst} { string match INV* [[$inst getMaster] getName] }
+proc is_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
+
+# {gate input iterm, inversions from the port} of every gate that the tree of net feeds.
+proc reset_tree_loads {net inversions} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_inverter $inst] || [is_buffer $inst]} {
+      set next [expr {$inversions + [is_inverter $inst]}]
+      lappend loads {*}[reset_tree_loads [driven_net $inst] $next]
+    } else {
+      lappend loads [list $iterm $inversions]
+    }
+  }
+  return $loads
+}
+
+proc west_stage_gate {inst modules} {
+  set ends [get_fanout -from [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] \
+    -endpoints_only -flat]
+  if {![llength $ends]} {
+    return 0
+  }
+  foreach pin $ends {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![regexp "^([join $modules |])\\." $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set reset_net [driven_net [single_load [[$block findBTerm core_rst_n] getNet]]]
+set reset_inverter [[ord::get_db] findMaster $reset_inverter_cell]
+set rewired 0
+foreach load [reset_tree_loads $reset_net 0] {
+  lassign $load iterm inversions
+  set gate [$iterm getInst]
+  if {![west_stage_gate $gate $reset_west_modules]} {
+    continue
+  }
+  $iterm disconnect
+  if {$inversions % 2} {
+    set inverter [odb::dbInst_create $block $reset_inverter reset_west_$rewired]
+    set inverted [odb::dbNet_create $block reset_west_${rewired}_n]
+    [$inverter findITerm A] connect $reset_net
+    [$inverter findITerm Y] connect $inverted
+    $iterm connect $inverted
+  } else {
+    $iterm connect $reset_net
+  }
+  incr rewired
+}
+puts "core reset: $rewired gates of the west stages fed from the port"
+
 # TILE BUSES
 # Every bit that reaches the tiles of more than one spine half is split into a tree along the
 # spines: a buffer in the junction of each spine, and from it a buffer for each column, first
@@ -265,6 +331,10 @@ proc tree_buffer {net pins cell x y name} {
   lappend ::tree_buffers $buffer
   fix_near [sta::sta_to_db_inst $buffer] $x $y
   get_pins -of_objects $buffer -filter "direction == input"
+}
+
+proc bus_y {spine index} {
+  expr {$::middle($spine) + ($index % $::bus_levels - $::bus_levels / 2) * $::bus_level_rows * $::row_h}
 }
 
 set bus_loads [dict create]
@@ -303,7 +373,7 @@ dict for {net loads} $bus_loads {
           continue
         }
         set pins [dict get $columns $spine$column]
-        set next [tree_buffer $net [concat $pins $next] $bus_leaf_cell [mean_x $pins] $middle($spine) \
+        set next [tree_buffer $net [concat $pins $next] $bus_leaf_cell [mean_x $pins] [bus_y $spine $trees] \
           bus${trees}_$spine$column]
       }
       if {[llength $next]} {
@@ -311,7 +381,7 @@ dict for {net loads} $bus_loads {
       }
     }
     if {[llength $feeds]} {
-      tree_buffer $net $feeds $bus_trunk_cell $die_middle $middle($spine) bus${trees}_$spine
+      tree_buffer $net $feeds $bus_trunk_cell $die_middle [bus_y $spine $trees] bus${trees}_$spine
     }
   }
 }
@@ -337,8 +407,11 @@ puts "scan chains, top segments: $lengths"
 estimate_parasitics -placement
 repair_design
 detailed_placement
+# With ideal clocks the repair keeps a margin for the tree. The 5% derates on about 480 ps of
+# tree at SS cost 45 to 50 ps between registers whose clock paths part near the root, and port
+# paths, timed from the late arrival of the registers' mean, up to 70 ps.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 

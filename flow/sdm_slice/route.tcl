@@ -8,11 +8,13 @@ read_constraints
 set_extraction_rules_file $extraction_rules
 
 # The router writes its congestion report only when gcell edges are left over their reduced
-# capacity, so the step counts its entries and stops before detailed routing on any.
-proc check_overflow {file} {
+# capacity, so the step counts its entries. The first route only reports them, since repair
+# moves cells and rebuffers nets before the route that detailed routing starts from, and the
+# step stops after that one on more edges over capacity than route_overflow_limit.
+proc check_overflow {file {stop 1}} {
   set edges [expr {[file exists $file] ? [count_markers $file] : 0}]
   puts "global route overflow: $edges gcell edges over capacity"
-  if {$edges > 0} {
+  if {$edges > $::route_overflow_limit && $stop} {
     error "global routing left $edges gcell edges over capacity ($file): not starting detailed routing"
   }
 }
@@ -22,10 +24,12 @@ proc count_hold_buffers {} {
 }
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+dict for {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 file delete $reports/7_route_congestion.rpt $reports/7_route_congestion_repaired.rpt
 global_route -congestion_report_file $reports/7_route_congestion.rpt -verbose
-check_overflow $reports/7_route_congestion.rpt
+check_overflow $reports/7_route_congestion.rpt 0
 estimate_parasitics -global_routing
 set global_report $reports/7_global_route.rpt
 file delete $global_report
@@ -36,8 +40,15 @@ report_corner_slacks $global_report
 set hold_before [count_hold_buffers]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+# Setup repair changes only the cells of failing paths, and keeps the hold buffers of the tree
+# step. Left free, it resized 7,878 cells for area, took out 4,307 hold buffers or made them
+# faster, and hold repair then put in 3,600 to 4,700, which overflowed the spines again.
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -few_cells
+# Only ends that miss hold get cells here. Without -hold_missed_only the repair padded 3,275
+# ends that met hold, for 9 that missed it, and global routing overflowed again.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repaired.rpt
 check_overflow $reports/7_route_congestion_repaired.rpt

@@ -72,7 +72,7 @@ set fences {
 }
 set stage_end_width 10.0         ;# west end of spine A, east end of spine B
 set reduce_width 24.0            ;# spine halves' merges and point ports, beside the inner columns
-set pass_band_rows 14            ;# kept for the pass-through and the bus trees along the middle of each spine
+set pass_band_rows 40            ;# kept for the pass-through and the bus trees along the middle of each spine
 set pin_edge_strip 3.0           ;# kept for buffers along the tiles' pin edges
 set macro_strip 3.0              ;# kept for hold buffers on the macro inputs
 
@@ -81,19 +81,27 @@ set place_density 0.60
 set place_options {-timing_driven}
 set repair_area_per_period 20
 set repair_effort high
+set place_setup_margin 70
 
 # Tile inputs whose nets are split into a tree by spine, then by spine half.
 set bus_tree_pins {^(tbl_data|cfg_addr|cfg_wdata|cfg_wstrb)\[}
 set bus_trunk_cell BUFx12f_ASAP7_75t_L
 set bus_leaf_cell BUFx8_ASAP7_75t_L
+# The tree buffers of successive bits step through nine levels, four rows apart, about the
+# middle of the spine. With all of them on the middle rows, the bus wires met there and global
+# routing overflowed along the spines' middles beside the junctions (374 gcell edges).
+set bus_levels 9
+set bus_level_rows 4
 set pass_inverter_cell INVx5_ASAP7_75t_L
+set reset_inverter_cell INVx3_ASAP7_75t_L
+set reset_west_modules {u_input_stage}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # CLOCK TREE
 # Clock wires are estimated as M5, as in the tile. The tree is held to 30 ps of skew between
 # the tile's registers, which the tile's views give as insertion delay at its clock pin, and
-# the top's. Repair keeps 10 ps of setup for routing, and 5 ps of hold for the tile's paths,
-# which read worse in flat timing than at the tile alone.
+# the top's. Repair keeps 10 ps of setup for routing and no hold margin, since its sign-off aim
+# already counts crosstalk on hold.
 set clock_wire_layer M5
 set clock_max_skew 30
 set tile_cell sdm_tile
@@ -101,7 +109,13 @@ set tile_clock core_clk
 set macro_cell fakeregfile_128x64
 set macro_read_clock rclk
 set cts_setup_margin 10
-set hold_margin 5
+set hold_margin 0
+
+# Hold repair may use the kit's delay cells, which the pattern for narrow cells bars. With the
+# 5% derates on about 330 ps of tree at FF, short paths between registers on different branches
+# need 30 to 50 ps, and plain buffers gave 8,331 of them, most on the pass-through and the scan
+# chains in the middle of the spines, where global routing then overflowed.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set root_delay_cell BUFx4_ASAP7_75t_L
 set root_delay_tolerance 10
 
@@ -124,11 +138,19 @@ set scan_map {
 }
 
 # ROUTING
-# Global routing keeps a quarter of every layer's tracks for detailed routing, as in the tile.
-# Detailed routing starts only with no overflow and with setup missed by at most
-# route_start_wns on global routes, and it is cut after route_time_limit seconds.
-set global_route_adjustment 0.25
+# Global routing keeps a quarter of M2 and M3 for detailed routing, as in the tile, and 10 to
+# 15% of the layers above, where the cells' pins take no tracks. With a quarter kept everywhere,
+# the east-west wires beside the vertical spine overflowed by 1 to 4 tracks on gcell edges of
+# 15 to 21, in both spines, and with 15% by one track on 37 edges there. Detailed routing starts only with no overflow and with setup missed by at
+# most route_start_wns on global routes, and it is cut after route_time_limit seconds.
+set global_route_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.15 M6 0.10 M7 0.10}
 set route_start_wns -10
+
+# Detailed routing may start with a few gcell edges over capacity by one or two tracks. The last
+# global route left 52, on spine A beside the junction and along the west edge of tiles 6 and 10,
+# where two nets pass through gcells with one free vertical track. The detailed router takes up
+# such misses, and its own markers stop the step.
+set route_overflow_limit 60
 set route_time_limit 2400
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -110,7 +110,16 @@ $(SLICE)/early/passed: build/%/early/passed: build/%/1_synth.v signoff/%.toml si
 	  > build/$*/logs/8_early.log 2>&1 || { tail -n 40 build/$*/logs/8_early.log; exit 1; }
 	touch $@
 
-# PICTURE
+# PICTURES
+# The README's picture (doc/images/sdm_slice.png) is made by this rule and committed with it.
+README_PICTURE := doc/images/sdm_slice.png
+
+.PHONY: readme-picture
+readme-picture: $(SLICE)/final.def flow/sdm_slice/picture.tcl
+	@mkdir -p $(dir $(README_PICTURE))
+	PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=$(README_PICTURE) PICTURE_RESOLUTION=0.45 TILE_LEF=$(TILE_LEF) \
+	  $(call run_openroad,flow/sdm_slice/picture.tcl,$(SLICE)/logs/9_readme_picture.log)
+
 $(SLICE)/placed.png: $(SLICE)/5_place.odb flow/sdm_slice/picture.tcl
 	PICTURE_DEF=$(SLICE)/5_place.def PICTURE_PNG=$@ TILE_LEF=$(TILE_LEF) \
 	  $(call run_openroad,flow/sdm_slice/picture.tcl,$(SLICE)/logs/9_picture.log,)
