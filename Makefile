@@ -311,10 +311,11 @@ tile-signoff: build/sdm_tile/final.gds build/sdm_tile/final.def
 
 # CONTINUOUS INTEGRATION
 # The bench on both levels, the tile through its flow with equivalence and the early sign-off
-# run, the floorplan check with its bad input, the tile's own checks with theirs, and the
-# top's synthesis with its early sign-off run. Each step runs even when one before failed.
+# run, the floorplan check with its bad input, the tile's own checks with theirs, the top's
+# synthesis with its early sign-off run, and the four-state reset check on the RTL and the
+# synthesized top with its bad input. Each step runs even when one before failed.
 CI_STEPS := ci-function-sdm_slice ci-function-sdm_tile ci-tile tile-check-floorplan-bad tile-checks \
-            tile-checks-bad slice-early
+            tile-checks-bad slice-early slice-check-reset slice-check-reset-bad
 
 .PHONY: ci ci-function-%
 ci:
