@@ -9,10 +9,12 @@ read_def $::env(PICTURE_DEF)
 
 # Cells and macros alone, without the supply mesh, the wires and the fences drawn over them. At
 # 0.12 um a pixel a cell row is two pixels tall, enough for the cells to be drawn. The README's
-# picture is drawn at 0.45 um a pixel, about 1,000 pixels wide.
+# picture is drawn at 0.45 um a pixel, about 1,000 pixels wide, where cells are too small to
+# show, so it draws the signal wires instead (PICTURE_WIRES).
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.12}]
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 save_image -resolution $resolution \
-  -display_option {Layers/* false} \
+  -display_option [list Layers/* [expr {$wires ? "true" : "false"}]] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Regions false} \

@@ -103,9 +103,11 @@ $(SLICE)/final.gds: $(SLICE)/final.def flow/common/stream.py $(TILE_GDS)
 	tail -n 1 $(SLICE)/logs/8_gds.log
 
 # CHECKS
-# The early sign-off run reads the synthesized netlist until the top's chains are stitched.
+# The early sign-off run reads the synthesized netlist until the top's chains are stitched, and
+# the tile's views of every corner.
 $(SLICE)/early/passed: build/%/early/passed: build/%/1_synth.v signoff/%.toml signoff/%.limits.toml designs/%.json \
-                       $$(SDC_$$*) constraints/sdm_slice_shift.sdc
+                       $$(SDC_$$*) constraints/sdm_slice_shift.sdc $(TILE_VIEWS)/ss.done $(TILE_VIEWS)/ff.done \
+                       $(TILE_VIEWS)/tt.done
 	signoff run signoff/$*.toml --early build/$*/1_synth.v --out build/$*/early \
 	  > build/$*/logs/8_early.log 2>&1 || { tail -n 40 build/$*/logs/8_early.log; exit 1; }
 	touch $@
@@ -117,7 +119,7 @@ README_PICTURE := doc/images/sdm_slice.png
 .PHONY: readme-picture
 readme-picture: $(SLICE)/final.def flow/sdm_slice/picture.tcl
 	@mkdir -p $(dir $(README_PICTURE))
-	PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=$(README_PICTURE) PICTURE_RESOLUTION=0.45 TILE_LEF=$(TILE_LEF) \
+	PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=$(README_PICTURE) PICTURE_RESOLUTION=0.45 PICTURE_WIRES=1 TILE_LEF=$(TILE_LEF) \
 	  $(call run_openroad,flow/sdm_slice/picture.tcl,$(SLICE)/logs/9_readme_picture.log)
 
 $(SLICE)/placed.png: $(SLICE)/5_place.odb flow/sdm_slice/picture.tcl
