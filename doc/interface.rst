@@ -247,6 +247,8 @@ The port is AXI4-Lite with 32-bit data and a 15-bit byte address whose bits 1:0 
 - It is idle again after the edge at which the response handshake (B or R) completes. A read that waits behind a write (below) keeps it busy until the read's own R handshake.
 - All ready and valid outputs come from registers. Only ``axi_rst_n`` gates them (see AXI reset).
 - Unused register bits read 0 and ignore writes. ``axi_rdata`` is 0 with SLVERR.
+- Registers lie on word addresses. Address bits 1:0 of ``axi_awaddr`` and ``axi_araddr`` are not decoded, so an access to a byte address within a word reaches that word.
+- No register is wider than 20 bits, so ``axi_rdata[31:20]`` is always 0, and the low bit of ``axi_bresp`` and ``axi_rresp`` is always 0 (only OKAY and SLVERR are given).
 
 Issue and execution
 ~~~~~~~~~~~~~~~~~~~

@@ -145,3 +145,16 @@ reason = "scan flops and the 32 chains are made in layout, each chain through on
 what = "latch"
 names = ["scan_lockup_core", "scan_lockup_axi"]
 reason = "lockup latches of the scan chain that holds the axi_clk registers, one on each clock before the change of clock, open while it is low"
+
+# CONSTANT AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]", "axi_rdata[20]", "axi_rdata[21]", "axi_rdata[22]", "axi_rdata[23]",
+         "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]",
+         "axi_rdata[30]", "axi_rdata[31]"]
+reason = "the slave gives only OKAY and SLVERR, whose low bit is 0, and no register is wider than 20 bits, so read data bits 31 to 20 are 0 (interface, Register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers lie on word addresses and the byte offset within a word is not decoded (interface, Register port)"
