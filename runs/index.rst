@@ -66,3 +66,23 @@ Each row is one run that decided something. Figures are at SS with 5% derates an
      - 0
      - 0
      - 2,904 (cells and taps)
+   * - Top: first route, run 1
+     - top
+     - 2352f5c
+     - clock tree, trial global route
+     - -168.4 after the tree
+     - -170,000
+     - 8,331 hold buffers
+     - 392 gcell edges
+     - not run
+     - 91,000 (cells, about)
+   * - Top: first route, run 7
+     - top
+     - 4182e32
+     - detailed route, GDS
+     - +13.4
+     - 0
+     - +0.2 at FF, 4,193 hold cells
+     - 52 gcell edges, routed clean
+     - 0 router markers
+     - 91,826 (cells)

@@ -1,5 +1,8 @@
 include = "signoff/sdm_slice.limits.toml"
 design = "designs/sdm_slice.json"
+# axi_clk is core_clk divided by two, with aligned rising edges, and the constraints time paths
+# between the two as synchronous paths, from each edge to the next edge of the other clock.
+related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
 tile_views = "build/sdm_tile/views"

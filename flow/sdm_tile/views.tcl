@@ -14,8 +14,21 @@ set views $results/views
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib
+# The abstract gets an ORIGIN line, which the writer leaves out. Without it the GDS merge of
+# the top placed the mirrored tiles (FS) one tile height too low, and sign-off's layout check
+# found all 16 tiles away from their places.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+  set lef $views/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\n\s*ORIGIN } $text]} {
+    set text [regsub {(\n\s*)(FOREIGN [^\n]*\n)} $text "\\1ORIGIN 0 0 ;\\1\\2"]
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel $text
+  close $channel
 }
 
 set report $reports/9_views_$corner.rpt
