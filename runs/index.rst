@@ -75,7 +75,7 @@ Each row is one run that decided something. Figures are at SS with 5% derates an
      - 8,331 hold buffers
      - 392 gcell edges
      - not run
-     - 91,000 (cells, about)
+     - not recorded
    * - Top: first route, run 7
      - top
      - 4182e32
