@@ -304,9 +304,20 @@ tile-check-scan-bad: $(SCAN)/cells.v build/sdm_tile/final.v tests/cases/short_sc
 	@grep -E "SCAN FAIL" $(CHECKS)/scan_shift_bad.log
 
 # SIGN-OFF
-# A whole run takes the machine's memory for a while: one at a time.
+# A whole run takes the machine's memory for a while: one at a time. make signoff builds both
+# levels to GDS, runs sign-off on each in turn and then the project's own checks.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for step in tile-signoff slice-signoff tile-checks tile-checks-bad slice-checks slice-checks-bad; do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
+
+# Each level's run writes its figures to runs/signoff.csv and leaves its reports in
+# build/signoff/LEVEL, where the top's levels check finds the tile's.
 tile-signoff: build/sdm_tile/final.gds build/sdm_tile/final.def
-	signoff run -j $(NUM_CORES) signoff/sdm_tile.toml --out build/signoff/sdm_tile_full > build/sdm_tile/logs/10_signoff.log 2>&1; \
+	signoff run -j $(NUM_CORES) --record signoff/sdm_tile.toml > build/sdm_tile/logs/10_signoff.log 2>&1; \
 	  status=$$?; tail -n 3 build/sdm_tile/logs/10_signoff.log; exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -328,9 +339,10 @@ ci:
 	echo "CI: $$passed passed, $$failed failed$${failures:+ (}$${failures# }$${failures:+)}"; \
 	test $$failed -eq 0
 
-# Lock, design and bench of one level, on the sources alone.
+# Lock, design, bench, coverage and mutants of one level, on the sources alone.
 ci-function-%: signoff/%.toml signoff/%.limits.toml designs/%.json
 	@mkdir -p build/ci
-	@signoff run signoff/$*.toml --only lock,design,bench --out build/ci/$*_function > build/ci/$*_function.log 2>&1 || \
+	@signoff run -j $(NUM_CORES) signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$*_function \
+	  > build/ci/$*_function.log 2>&1 || \
 	  { tail -n 40 build/ci/$*_function.log; exit 1; }
 	@grep -E "^(FIGURE|SIGNOFF)|figure" build/ci/$*_function.log | tail -n 5

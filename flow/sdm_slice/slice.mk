@@ -125,3 +125,10 @@ readme-picture: $(SLICE)/final.def flow/sdm_slice/picture.tcl
 $(SLICE)/placed.png: $(SLICE)/5_place.odb flow/sdm_slice/picture.tcl
 	PICTURE_DEF=$(SLICE)/5_place.def PICTURE_PNG=$@ TILE_LEF=$(TILE_LEF) \
 	  $(call run_openroad,flow/sdm_slice/picture.tcl,$(SLICE)/logs/9_picture.log,)
+
+# SIGN-OFF
+# The tile's own run must have passed on the same GDS and RTL, which the levels check reads.
+.PHONY: slice-signoff
+slice-signoff: $(SLICE)/final.gds $(SLICE)/final.def build/sdm_tile/final.gds
+	signoff run -j $(NUM_CORES) --record signoff/sdm_slice.toml > $(SLICE)/logs/10_signoff.log 2>&1; \
+	  status=$$?; tail -n 3 $(SLICE)/logs/10_signoff.log; exit $$status
