@@ -71,7 +71,10 @@ set fences {
   north         {u_axi_slave u_config}
 }
 set stage_end_width 10.0         ;# west end of spine A, east end of spine B
-set reduce_width 24.0            ;# spine halves' merges and point ports, beside the inner columns
+# The spine halves' merges and point ports stand beside the inner columns. At 24 um their
+# fences packed the stage 10 merges so densely that the east-west wires beside the vertical
+# spine overflowed global routing there; at 36 um the last global route left 2 gcell edges.
+set reduce_width 36.0
 set pass_band_rows 40            ;# kept for the pass-through and the bus trees along the middle of each spine
 set pin_edge_strip 3.0           ;# kept for buffers along the tiles' pin edges
 set macro_strip 3.0              ;# kept for hold buffers on the macro inputs
