@@ -92,12 +92,14 @@ $(SLICE)/8_final.odb: build/%/8_final.odb: build/%/7_route.odb flow/%/finish.tcl
 $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.sdc: $(SLICE)/8_final.odb ;
 
 # GDS
-# The routed DEF with the kit's cell layouts and the tile's GDS. The table macro has no layout
+# The routed DEF with the kit's cell layouts and the tile's GDS. The LEF paths are absolute,
+# because the reader takes a relative one from the DEF's folder: with the tile's abstract not
+# found, the mirrored tiles were placed one tile height too low. The table macro has no layout
 # in the kit, so its cell stays empty, and sign-off takes it as a black box.
 TILE_GDS := build/sdm_tile/final.gds
 
 $(SLICE)/final.gds: $(SLICE)/final.def flow/common/stream.py $(TILE_GDS)
-	klayout -zz -r flow/common/stream.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SLICE_LEF)" \
+	klayout -zz -r flow/common/stream.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(abspath $(TECH_LEF) $(SLICE_LEF))" \
 	  -rd gds="$(SC_GDS) $(TILE_GDS)" -rd empty=fakeregfile_128x64 -rd routed=$< -rd top=sdm_slice -rd out=$@ \
 	  > $(SLICE)/logs/8_gds.log 2>&1 || { tail -n 20 $(SLICE)/logs/8_gds.log; exit 1; }
 	tail -n 1 $(SLICE)/logs/8_gds.log

@@ -14,9 +14,8 @@ set views $results/views
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib
-# The abstract gets an ORIGIN line, which the writer leaves out. Without it the GDS merge of
-# the top placed the mirrored tiles (FS) one tile height too low, and sign-off's layout check
-# found all 16 tiles away from their places.
+# The abstract gets an ORIGIN line, which the writer leaves out and readers of a hand-off LEF
+# may expect.
 if {$corner eq "ss"} {
   set lef $views/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef
