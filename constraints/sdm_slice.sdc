@@ -36,8 +36,15 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 # Sign-off holds scan_en in each mode. Layout leaves it free, so that the shift paths get hold
 # repair, but times no setup from the scan ports: they change only while the clocks run at the
 # shift rate of 10 ns, which sign-off's shift mode times.
+#
+# In functional mode scan_in[*] reaches only the tiles' scan_in pins, and inside a tile only the
+# SI pin of its chain's first flop, which scan_en = 0 deselects. The tile's timing view is a
+# black box to that case analysis, so its scan_in arcs are cut here. Proof: the RTL leaves
+# scan_in unread, and both levels' netlists are proved equal to it with scan_en held at 0. The
+# shift mode times these paths.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
+  set_false_path -from [get_ports {scan_in[*]}]
 } else {
   set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 }

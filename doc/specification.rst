@@ -316,7 +316,7 @@ The die is an H. Two horizontal spines (A and B) run the full width, and a verti
      - about 444 x 318 um
      - ratio 1.40
 
-Tile size, spine widths and die follow from the first synthesis and placement, and the outline is fixed at RTL freeze. No layout has been built yet, so every size here is a first estimate.
+Tile size, spine widths and die follow from the first synthesis and placement, and the outline is fixed at RTL freeze. The frozen outline is 444.852 x 318.060 um, with tiles of 92.772 x 54.000 um at 56% utilization, spines A and B 45.090 um tall, a vertical spine 50.220 um wide, channels of 11.772 um between columns 1 and 2 and between columns 3 and 4, and 11.880 um between rows 2 and 3.
 
 Die size
 ~~~~~~~~
@@ -476,4 +476,9 @@ Targets
      - tile 48,000 and top 36,000 (twice the estimates)
      - sign-off
 
-No figure has been measured against these targets yet.
+The measured figures, with the run that made each, are in the README and in runs/.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit 3136117 (rtl/ and models/). From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.

@@ -17,7 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M6 and M7 carry no straps, so that the spines keep their M6 tracks for the table and result
 # buses and the pass-through keeps M7 over the tiles. The M5 straps reach the M8 mesh through
 # via stacks. Cut pitches above M5 keep the deck's cut spacing (V6 and V7 0.045 um, V8 0.057
-# um), which the default via arrays break.
+# um), which the default via arrays break. The stacks' landing pads on M6 and M7 are kept to
+# the layer's minimum width: sized to the 1.6 um straps they broke the deck's maximum width of
+# 0.64 um on M6 and M7 (M6.W.2, M7.W.2) in the first sign-off run.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -26,21 +28,22 @@ add_pdn_stripe -grid core -layer M8 {*}[strap_options $m8_strap]
 add_pdn_stripe -grid core -layer M9 {*}[strap_options $m9_strap]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -min_width_layers {M6 M7}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # TILES
 # The tile's supply pins are its M6 straps, and each crossing with an M9 strap of its net gets
-# a stack through M7 and M8.
+# a stack through M7 and M8, with minimum-width pads on M7 and M8 and the cut pitch set in both
+# directions (V6 cuts stood closer than 0.045 um in the first sign-off run).
 define_pdn_grid -name tile -macro -cells {^sdm_tile$} -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid tile -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid tile -layers {M6 M9} -cut_pitch {0.114 0.114} -min_width_layers {M7 M8}
 
 # TABLE MACROS
 # The macro's supply pins cross it on M4. Straps of its own on M5 join them to the M8 mesh.
 define_pdn_grid -name table -macro -cells {^fakeregfile_128x64$} -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid table -layer M5 {*}[strap_options $macro_m5_strap]
 add_pdn_connect -grid table -layers {M4 M5}
-add_pdn_connect -grid table -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid table -layers {M5 M8} -cut_pitch {0.078 0.078} -min_width_layers {M6 M7}
 
 pdngen
 

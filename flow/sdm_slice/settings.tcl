@@ -95,7 +95,9 @@ set bus_leaf_cell BUFx8_ASAP7_75t_L
 # routing overflowed along the spines' middles beside the junctions (374 gcell edges).
 set bus_levels 9
 set bus_level_rows 4
-set pass_inverter_cell INVx5_ASAP7_75t_L
+# The pass-through's inverter after stage A drives its wire over two tile rows to stage B. With
+# INVx5 the longest reached stage B with a slew of 320.4 ps, over the 320 ps limit.
+set pass_inverter_cell INVx8_ASAP7_75t_L
 set reset_inverter_cell INVx3_ASAP7_75t_L
 set reset_west_modules {u_input_stage}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
