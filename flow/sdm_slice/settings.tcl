@@ -146,12 +146,16 @@ set scan_map {
 # Global routing keeps a quarter of M2 and M3 for detailed routing, as in the tile, and 10 to
 # 15% of the layers above, where the cells' pins take no tracks. With a quarter kept everywhere,
 # the east-west wires beside the vertical spine overflowed by 1 to 4 tracks on gcell edges of
-# 15 to 21, in both spines, and with 15% by one track on 37 edges there. Detailed routing starts only with no overflow and with setup missed by at
-# most route_start_wns on global routes, and it is cut after route_time_limit seconds.
+# 15 to 21, in both spines, and with 15% by one track on 37 edges there. Detailed routing is cut
+# after route_time_limit seconds.
 set global_route_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.15 M6 0.10 M7 0.10}
-set route_start_wns -10
 
-# Detailed routing may start with a few gcell edges over capacity by one or two tracks. The last
+# Detailed routing starts with setup missed by at most 30 ps on global routes. Repair on the
+# extracted wires then takes up the rest: in the first routed top it gained 19.5 ps, from -6.2
+# ps on global routes to +13.4 ps.
+set route_start_wns -30
+
+# Detailed routing may start with a few gcell edges over capacity by one or two tracks. One
 # global route left 52, on spine A beside the junction and along the west edge of tiles 6 and 10,
 # where two nets pass through gcells with one free vertical track. The detailed router takes up
 # such misses, and its own markers stop the step.
