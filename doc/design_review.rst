@@ -41,17 +41,17 @@ Findings R1 to R12 come from the review of the plan before design work and S1 to
      - Spines of 30 um give 1,093 horizontal tracks on M4 and M6, about 820 after derate, against about 770 wires at the cut beside column 2 plus local wiring and straps. Global routing would overflow.
      - serious
      - Spines are 45 um tall (1,640 tracks, 1,230 after derate, 63% used), and the outline is recomputed to about 444 x 318 um (ratio 1.40).
-     - top global route, with overflow and congestion map recorded in runs/
+     - top global route: overflow of each run in runs/ (374 gcell edges before the fixes of the first route, 2 to 52 in the routed runs); no congestion picture was kept
    * - R7
      - A top register rank captured all 3,136 tile result bits before any merge. It was half of the top's 6,200 flops and about 1,140 um\ :sup:`2` of scan flops, and every bit had a hold-critical short path.
      - serious
      - The rank is removed. The tile output register feeds a merge in the spine before the stage 9 register (two merges in the plan, one since P1), and the latency falls from 14 to 13 cycles in the plan (14 again after P1).
-     - placed timing of the stage 8 to 9 paths at SS and FF, top cell count at first synthesis
+     - flat timing of the routed top (flow of commit 5476709): tile ``res_data`` to the spine merges at least +192.5 ps setup at SS and +11.5 ps hold at FF; top cell count at first synthesis
    * - R8
      - With 100 ps of skew at the tile boundary, the short tile-to-top paths at the fast corner miss hold by about 73 ps on each of 3,136 bits (about 15,700 buffers), and the table bus to the nearest tiles by about 33 ps.
      - serious
      - The clock is designed to 30 ps at the tile boundary at both corners, and the top's tree is balanced to the tile's insertion delay from its Liberty. The requirement stays at 100 ps.
-     - skew across the hierarchy from flat timing at SS and FF, hold buffer count of each run in runs/
+     - flat timing of the routed top (flow of commit 5476709): 58.2 ps over all registers of both levels at SS and 31.1 ps at FF, 55.7 and 30.0 ps at the tile boundary (aim 30 ps missed at SS); hold cell count of each run in runs/
    * - R9
      - The tile port had no byte enables, so a POINT write with ``axi_wstrb`` = 4'b0100 cleared the levels.
      - minor
@@ -61,7 +61,7 @@ Findings R1 to R12 come from the review of the plan before design work and S1 to
      - The plan mirrored rows 2 and 3, which leaves the pins of row 4 on the die edge.
      - minor
      - The tile's own pin edge is south, and rows 2 and 4 are mirrored (MX).
-     - floorplan check in CI that each tile's pin edge faces its spine
+     - tile floorplan check in CI (every pin on the tile's south edge); the top's mirrored rows are set by its floorplan script and seen in place by sign-off's layout check of the GDS, with no check of our own
    * - R11
      - The kit's simulation model of the table macro has one clock and no mask and ORs writes into the row, unlike its LEF and Liberty, so a page rewrite would be wrong in simulation.
      - minor
@@ -71,12 +71,12 @@ Findings R1 to R12 come from the review of the plan before design work and S1 to
      - A column of four macros (134.4 um) is taller than the 120 um between spines A and B.
      - minor
      - The columns reach into the spine junctions, or the macros go in a 2 x 2 block on each side of the middle channel.
-     - top floorplan picture and macro placement check in CI
+     - top floorplan picture and sign-off's macros check of the routed top (passed); no check of our own in CI
    * - S1
      - The top's static IR-drop run could leave out the current of the 16 tiles (about 384,000 of 402,000 cells). Both levels could then pass at 1% and 2% while the real drop is several times 3%.
      - serious
      - The top's run loads each tile instance with that tile's power from its own workload run, drawn at its M6 supply pins.
-     - top IR-drop run (not built yet)
+     - top IR-drop run of sign-off, which loads each tile with its own run's power: 183.6 mW of macro power in 229.8 mW, drop 2.8% (VDD) and 15.5% (VSS) against 2%, open
    * - S2
      - A core reset of one core cycle between two ``axi_clk`` edges could lose a register write that was answered OKAY, or let a TABLE write checked while page 1 was active land after the reset had made page 0 active.
      - serious
