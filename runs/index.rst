@@ -86,3 +86,23 @@ Each row is one run that decided something. Figures are at SS with 5% derates an
      - 52 gcell edges, routed clean
      - 0 router markers
      - 91,826 (cells)
+   * - Top: sign-off run 2
+     - top
+     - 5476709
+     - GDS, whole sign-off
+     - -514.7 (scan_in paths)
+     - not recorded
+     - +8.5 at FF
+     - 2 gcell edges, routed clean
+     - 2,132 markers
+     - 62,191 cells
+   * - Top: sign-off run 3
+     - top
+     - fcee33a
+     - GDS, whole sign-off
+     - +54.6
+     - 0
+     - +7.2 at FF, 7,595 hold cells
+     - 39 gcell edges, routed clean
+     - 86 markers
+     - 68,194 cells

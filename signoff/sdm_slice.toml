@@ -161,3 +161,11 @@ reason = "the slave gives only OKAY and SLVERR, whose low bit is 0, and no regis
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers lie on word addresses and the byte offset within a word is not decoded (interface, Register port)"
+
+# SCAN INPUTS IN FUNCTIONAL MODE
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_tile[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en is held low, so scan_in reaches only SI pins of the tiles' first scan flops, which the scan multiplexers deselect; the functional constraints cut these paths and the shift mode times them"
