@@ -323,10 +323,12 @@ tile-signoff: build/sdm_tile/final.gds build/sdm_tile/final.def
 # CONTINUOUS INTEGRATION
 # The bench on both levels, the tile through its flow with equivalence and the early sign-off
 # run, the floorplan check with its bad input, the tile's own checks with theirs, the top's
-# synthesis with its early sign-off run, and the four-state reset check on the RTL and the
-# synthesized top with its bad input. Each step runs even when one before failed.
+# synthesis with its early sign-off run, the four-state reset check on the RTL and the
+# synthesized top with its bad input, and the drop run's source points with theirs. Each step
+# runs even when one before failed.
 CI_STEPS := ci-function-sdm_slice ci-function-sdm_tile ci-tile tile-check-floorplan-bad tile-checks \
-            tile-checks-bad slice-early slice-check-reset slice-check-reset-bad
+            tile-checks-bad slice-early slice-check-reset slice-check-reset-bad slice-check-sources \
+            slice-check-sources-bad
 
 .PHONY: ci ci-function-%
 ci:

@@ -32,9 +32,10 @@ endef
         slice-check-channels slice-check-channels-bad slice-check-vt slice-check-vt-bad slice-check-reset \
         slice-check-reset-bad slice-check-scan slice-check-scan-bad slice-check-bench slice-check-bench-bad
 
-slice-checks: slice-check-flat slice-check-channels slice-check-vt slice-check-reset slice-check-scan slice-check-bench
+slice-checks: slice-check-flat slice-check-channels slice-check-vt slice-check-reset slice-check-scan slice-check-bench \
+              slice-check-sources
 slice-checks-bad: slice-check-flat-timing-bad slice-check-flat-skew-bad slice-check-channels-bad slice-check-vt-bad \
-                  slice-check-reset-bad slice-check-scan-bad slice-check-bench-bad
+                  slice-check-reset-bad slice-check-scan-bad slice-check-bench-bad slice-check-sources-bad
 
 slice-check-flat: $(SLICE_CHECKS)/flat_ss.log $(SLICE_CHECKS)/flat_ff.log
 slice-check-channels: $(SLICE_CHECKS)/channels.log
@@ -208,3 +209,17 @@ slice-check-bench-bad: $(CHECK_MODELS) $(SLICE_BENCH_NETLIST) $(TILE_NETLIST) te
 	@if tclsh scripts/check_bench_figures.tcl signoff/sdm_slice.limits.toml $(SLICE_CHECKS)/bench_bad_workload.log \
 	  > $(SLICE_CHECKS)/bench_bad.log 2>&1; then echo "the figure check passed a netlist without input"; exit 1; fi
 	@grep -E "^FAIL" $(SLICE_CHECKS)/bench_bad.log
+
+# SOURCE POINTS OF THE DROP RUN
+# The [power] section of the top's sign-off configuration is written by scripts/bump_sources.py
+# from the bump map and the M9 straps of the settings; the check fails when the two differ, and
+# its bad input is the configuration with one source point moved off its strap.
+.PHONY: slice-check-sources slice-check-sources-bad
+slice-check-sources: scripts/bump_sources.py signoff/sdm_slice.toml flow/sdm_slice/settings.tcl
+	@python3 scripts/bump_sources.py --check signoff/sdm_slice.toml
+
+slice-check-sources-bad: scripts/bump_sources.py signoff/sdm_slice.toml flow/sdm_slice/settings.tcl
+	@mkdir -p $(SLICE_CHECKS)
+	@sed '0,/\["M9", \([0-9.]*\), \([0-9.]*\)\]/s//["M9", 0.5, \2]/' signoff/sdm_slice.toml > $(SLICE_CHECKS)/moved_source.toml
+	@if python3 scripts/bump_sources.py --check $(SLICE_CHECKS)/moved_source.toml; then \
+	  echo "scripts/bump_sources.py passed a bad input ($(SLICE_CHECKS)/moved_source.toml)"; exit 1; fi

@@ -39,12 +39,22 @@ set pin_layer_pass M7
 set pass_margin 4.0
 
 # POWER GRID
-# Rails on M1 and M2, M5 straps over the rows, and a mesh on M8 and M9 over the whole die.
+# Rails on M1 and M2, M5 straps over the rows, and a mesh on M8 and M9 over the whole die. M9
+# carries a strap of each net every 5.4 um, so that a 16 um bump lands on two or three straps
+# of its net. M8 runs every 10.8 um a net in the spines and channels, and over each tile in the
+# bands between the tile's M6 supply pins (tile_m8_strap, placed by pdn.tcl), clear of the
+# stacks that join those pins to M9.
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
-set m9_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
-set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.9}
+set m9_strap {width 1.6 spacing 1.1 pitch 5.4 offset 2.0}
+set tile_m8_strap {width 1.6 spacing 3.8 pitch 10.8}
+# The table macros draw 5.7 mW each in the drop run (Liberty and 2.5 mW of macro power), so
+# their M5 straps are 0.312 um wide and reach M8 through stacks of 4 x 8 cuts on each via
+# layer; the core's M5 straps reach M8 through stacks of 1 x 2 cuts.
+set macro_m5_strap {width 0.312 spacing 0.768 pitch 2.16 offset 0.9}
+set core_stack {columns 1 rows 2}
+set macro_stack {columns 4 rows 8}
 set supply_pin_layer M9
 
 # FENCES
