@@ -175,3 +175,13 @@ set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# THRESHOLD FLAVOURS
+# Repair takes SLVT cells freely, and the top's own cells came out at 28.0% SLVT in the first
+# route of the present grid, against the specification's 28%. After routing, SLVT cells whose
+# outputs keep at least 150 ps of setup slack become their LVT twins, in the order of their
+# slack and in batches, until 27% of the top's cells are SLVT; LVT cells have the same layout,
+# so no wire moves.
+set slvt_share_aim 0.27
+set vt_swap_min_slack 150
+set vt_swap_batch 200
