@@ -42,11 +42,9 @@ proc verdict {name ok detail} {
 
 # NETLISTS
 # The top links the block's own netlist under each of its instances, so the hierarchy is kept
-# and each instance takes the block's parasitics at its own path.
-read_lef $::env(TECH_LEF)
-foreach lef $::env(SC_LEF) {
-  read_lef $lef
-}
+# and each instance takes the block's parasitics at its own path. The script runs in OpenSTA
+# (sta): OpenROAD's hierarchical link left the nets on the blocks' output ports without the
+# blocks' parasitics (3,489 drivers), since the top's parasitics of the same net replaced them.
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -54,7 +52,7 @@ if {$block ne ""} {
   read_verilog $::env(CHECK_BLOCK_NETLIST)
 }
 read_verilog $top_netlist
-link_design -hier $top
+link_design $top
 
 # The hierarchical link gives each instance after the first a module of its own, named after
 # the block and the instance.
@@ -80,15 +78,40 @@ if {$top_spef ne ""} {
 foreach cell $instances {
   read_spef -path [get_full_name $cell] $::env(CHECK_BLOCK_SPEF)
 }
+# An output pin that drives no net (such as the unused carry of a full adder) has no wire to
+# annotate; it is counted apart, and every other driver must have parasitics.
 with_output_to_variable annotation {
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
 }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   puts "FAIL parasitics: no annotation report"
   exit 1
 }
+set unannotated 0
+set unconnected 0
+set lines [split $annotation "\n"]
+set start [lsearch -regexp $lines {Found \d+ unannotated drivers}]
+foreach line [lrange $lines [expr {$start + 1}] [expr {$start + $listed}]] {
+  set name [string trim $line]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "FAIL parasitics: unannotated driver $name not found"
+    exit 1
+  }
+  # OpenSTA gives the null object as the net of an unconnected pin.
+  set nets [get_nets -quiet -of_objects $pin]
+  if {[llength $nets] == 0 || $nets eq "NULL"} {
+    incr unconnected
+  } else {
+    incr unannotated
+    if {$unannotated <= 5} {
+      puts "unannotated driver: $name"
+    }
+  }
+}
 if {$top_spef ne ""} {
-  verdict parasitics [expr {$unannotated == 0}] "$unannotated drivers without parasitics"
+  verdict parasitics [expr {$unannotated == 0}] \
+    "$unannotated drivers without parasitics ($unconnected output pins drive no net)"
 } else {
   puts "NOTE parasitics: none read for $top, whose wires count as ideal; $unannotated drivers without parasitics"
 }

@@ -19,12 +19,14 @@ TILE_DEF := build/sdm_tile/final.def
 DRIVER_LIB_ff ?= $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 CHECK_CELL_LEF := $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEF)
 check_openroad = $(openroad_cmd) -threads $(CHECK_THREADS)
+# Flat timing runs in OpenSTA itself, whose hierarchical link keeps each block's parasitics.
+check_sta = sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 check_sim = $(call sim_cmd_threads,$(CHECK_THREADS))
 
-# $(call expect_check_failure,VARIABLES,SCRIPT,LOG,PATTERN): the check must fail on a bad input
-# with a FAIL line that matches the pattern.
+# $(call expect_check_failure,VARIABLES,SCRIPT,LOG,PATTERN[,TOOL]): the check must fail on a bad
+# input with a FAIL line that matches the pattern. The tool is OpenROAD unless given.
 define expect_check_failure
-@if $(1) $(check_openroad) $(2) > $(3) 2>&1; then echo "$(2) passed a bad input ($(3))"; exit 1; fi
+@if $(1) $(if $(5),$(5),$(check_openroad)) $(2) > $(3) 2>&1; then echo "$(2) passed a bad input ($(3))"; exit 1; fi
 @grep -E "$(4)" $(3) || { echo "$(2) failed on $(3) without a line matching $(4)"; exit 1; }
 endef
 
@@ -56,7 +58,7 @@ flat_env = DESIGN_NAME=sdm_slice SDC_FILE=$(CURDIR)/$(SDC_sdm_slice) SC_LEF="$(C
 $(SLICE_CHECKS)/flat_%.log: $(SLICE_TOP_NETLIST) $(SLICE_TOP_SPEF) $(TILE_NETLIST) $(TILE_SPEF) \
                             scripts/check_flat_timing.tcl $(SDC_sdm_slice)
 	@mkdir -p $(@D)
-	@echo "$@"; $(call flat_env,$*,$(TILE_NETLIST)) $(check_openroad) scripts/check_flat_timing.tcl > $@.tmp 2>&1 || \
+	@echo "$@"; $(call flat_env,$*,$(TILE_NETLIST)) $(check_sta) scripts/check_flat_timing.tcl > $@.tmp 2>&1 || \
 	  { grep -E "^(PASS|FAIL|NOTE|AIM|clock|worst)" $@.tmp; echo "see $@.tmp"; exit 1; }
 	@mv $@.tmp $@
 	@grep -E "^(PASS|FAIL|NOTE|AIM|clock|worst)" $@
@@ -70,13 +72,13 @@ slice-check-flat-timing-bad: $(SLICE_TOP_NETLIST) $(TILE_NETLIST) $(TILE_SPEF) t
                              scripts/check_flat_timing.tcl
 	@mkdir -p $(SLICE_CHECKS)
 	@tclsh tests/cases/slow_result_drivers.tcl $(TILE_NETLIST) $(SLICE_CHECKS)/slow_result_drivers.v
-	$(call expect_check_failure,$(TIMING_BAD_ENV),scripts/check_flat_timing.tcl,$(SLICE_CHECKS)/flat_timing_bad.log,^FAIL boundary res_data setup)
+	$(call expect_check_failure,$(TIMING_BAD_ENV),scripts/check_flat_timing.tcl,$(SLICE_CHECKS)/flat_timing_bad.log,^FAIL boundary res_data setup,$(check_sta))
 
 slice-check-flat-skew-bad: $(SLICE_TOP_NETLIST) $(TILE_NETLIST) $(TILE_SPEF) tests/cases/late_tile_clock.tcl \
                            scripts/check_flat_timing.tcl
 	@mkdir -p $(SLICE_CHECKS)
 	@tclsh tests/cases/late_tile_clock.tcl $(TILE_NETLIST) $(SLICE_CHECKS)/late_tile_clock.v
-	$(call expect_check_failure,$(SKEW_BAD_ENV),scripts/check_flat_timing.tcl,$(SLICE_CHECKS)/flat_skew_bad.log,^FAIL skew)
+	$(call expect_check_failure,$(SKEW_BAD_ENV),scripts/check_flat_timing.tcl,$(SLICE_CHECKS)/flat_skew_bad.log,^FAIL skew,$(check_sta))
 
 # CHANNELS
 channel_env = SC_LEF="$(CHECK_CELL_LEF) $(TILE_LEF)"
