@@ -76,7 +76,7 @@ Findings R1 to R12 come from the review of the plan before design work and S1 to
      - The top's static IR-drop run could leave out the current of the 16 tiles (about 384,000 of 402,000 cells). Both levels could then pass at 1% and 2% while the real drop is several times 3%.
      - serious
      - The top's run loads each tile instance with that tile's power from its own workload run, drawn at its M6 supply pins.
-     - top IR-drop run of sign-off, which loads each tile with its own run's power: 183.6 mW of macro power in 229.8 mW, drop 2.8% (VDD) and 15.5% (VSS) against 2%, open
+     - top IR-drop run of sign-off, which loads each tile with its own run's power: 183.6 mW of macro power in 228.6 mW; drop 1.70% (VDD) and 1.57% (VSS) against 2% in sign-off run 5, after the grid was strengthened over the tiles, the vertical spine and the macros (runs 2 and 3 had read up to 19.5%)
    * - S2
      - A core reset of one core cycle between two ``axi_clk`` edges could lose a register write that was answered OKAY, or let a TABLE write checked while page 1 was active land after the reset had made page 0 active.
      - serious

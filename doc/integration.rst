@@ -149,8 +149,9 @@ Power
 
 - The supply nets are VDD and VSS. The block's supply pins are the straps of its M8 and M9 mesh, which reaches the tiles' M6 pins by via stacks through M7.
 - The static drop limit is 3% per rail inside the block, 1% in the tiles from their M6 pins and 2% in the top from source points at the chip's bump sites over the block. The drop outside the block, up to the bumps, is not part of this budget.
-- The bump sites used as source points are the block's assumption until the chip's bump map is known. The chip's map must be checked against them, and the top's drop run repeated with the real sites.
-- Each table macro counts 2.5 mW (20 mW for eight). The rest of the block's power comes from the workload run on the netlist, with each tile's current drawn at its M6 pins. Power and drop are still to be measured.
+- The bump sites used as source points are the block's assumption until the chip's bump map is known: 16 um bumps on a 50 um grid per rail, the VDD array of 9 x 6 centred on the block and the VSS array of 8 x 5 set off from it by 25 um in x and y, each feeding the M9 straps of its net under its pad (specification, Power and layers). The chip's map must be checked against them, and the top's drop run repeated with the real sites (scripts/bump_sources.py writes the points).
+- The block's M9 straps are 1.6 um wide and run the full height, VSS centred at 2.0 um plus multiples of 5.4 um from the block's left edge and VDD 2.7 um to the right of each VSS strap; the chip's bumps land on them.
+- Each table macro counts 2.5 mW (20 mW for eight), to which the drop run adds the macro's Liberty power. The rest of the block's power comes from the workload run on the netlist, with each tile's current drawn at its M6 pins.
 
 
 Hand-off views

@@ -408,15 +408,22 @@ All timing through the macros rests on their typical-only Liberty, so such figur
 Power and layers
 ----------------
 
-The tiles route M1 to M6 and carry their grid up to M6 straps, which are their supply pins. The top routes signals up to M7 and carries a mesh on M8 and M9, joined to the tile pins by via stacks through M7.
+The tiles route M1 to M6 and carry their grid up to M6 straps, which are their supply pins. The top routes signals up to M7 and carries its grid on M1, M2, M5, M8 and M9; M6 and M7 carry only via pads, so that the spines keep M6 for the buses and the pass-through keeps M7 over the tiles:
+
+- rails on M1 and M2 along the rows, and M5 straps 0.12 um wide every 5.4 um a net over the rows;
+- M8 straps 1.6 um wide every 10.8 um a net: across the spines and channels, and over each tile in the bands between the tile's pairs of M6 supply pins, clear of the stacks on those pins;
+- M9 straps 1.6 um wide every 5.4 um a net over the whole die, so that a 16 um bump lands on two or three straps of its net;
+- from each M5 strap to each M8 strap of its net that it crosses, three via arrays one above the other with pads of one size on M6 and M7 (1 x 2 cuts on a core strap); from each tile M6 pin to each M9 strap of its net that it crosses, a stack through M7 and M8;
+- over each table macro, M5 straps 0.312 um wide every 2.16 um a net on the macro's M4 pins, joined to every M8 strap of the net that crosses them by arrays of 4 x 8 cuts.
 
 The static drop limit of 3% per rail is shared out between the levels, because their drops add:
 
 - 1% for the tile, measured from its M6 supply pins,
 - 2% for the top, measured from source points at the chip's bump sites over the block.
 
-Each table macro counts 2.5 mW, 20 mW for the eight in the middle of the vertical spine. The 16 tiles hold about 384,000 of the 402,000 cells, so most of the current in the top's mesh is drawn by the tiles. The top's drop run therefore loads each tile instance with that tile's power from its own workload run, drawn at its M6 pins. No power or drop figure has been measured yet.
+The bump sites are the block's assumption until the chip's bump map is known: bumps of 16 um on a 50 um grid per rail, the VDD array of 9 x 6 bumps centred on the die and the VSS array of 8 x 5 bumps set off from it by 25 um in x and y. Each bump feeds the M9 straps of its net under its pad at its centre row and 6 um above and below it; scripts/bump_sources.py writes these points into the top's sign-off configuration.
 
+Each table macro counts 2.5 mW, 20 mW for the eight in the middle of the vertical spine; the drop run adds the macro's Liberty power to it (5.7 mW a macro in all). The 16 tiles hold about 384,000 of the 402,000 cells, so most of the current in the top's mesh is drawn by the tiles. The top's drop run therefore loads each tile instance with that tile's power from its own workload run, drawn at its M6 pins.
 
 Test
 ----

@@ -106,3 +106,23 @@ Each row is one run that decided something. Figures are at SS with 5% derates an
      - 39 gcell edges, routed clean
      - 86 markers
      - 68,194 cells
+   * - Top: sign-off run 4 (new grid)
+     - top
+     - ed16a96
+     - GDS, whole sign-off
+     - +70.2
+     - 0
+     - +7.1 at FF
+     - 4 gcell edges, routed clean
+     - 0 markers
+     - 65,384 cells (the flow's count)
+   * - Top: sign-off run 5 (record)
+     - top
+     - f80bb05
+     - GDS, whole sign-off, SIGNOFF OPEN
+     - +70.2
+     - 0
+     - +7.1 at FF, 6,590 hold cells
+     - 4 gcell edges, routed clean
+     - 0 markers
+     - 65,387 cells

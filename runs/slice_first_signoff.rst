@@ -26,6 +26,16 @@ Each run is ``signoff run -j 8 signoff/sdm_slice.toml`` on the routed top with t
      - SIGNOFF FAIL, 25 passed
      - crossings, drc, ir, record
      - 65
+   * - 4
+     - ed16a96
+     - SIGNOFF FAIL, 26 passed, sdc open
+     - drc, ir and record, each only for its stale pending row
+     - 64
+   * - 5
+     - f80bb05
+     - SIGNOFF OPEN, 28 passed, sdc open
+     - none
+     - 69
 
 Run 1
 -----
@@ -68,3 +78,63 @@ Project checks on the routed top of run 3
 - Skew across the hierarchy: 83.4 ps at SS and 67.7 ps at FF over all 41,343 registers, within 100 ps; 81.5 and 66.3 ps at the tile boundary, where the design aim of 30 ps is missed.
 - Channels 11.772 um between columns and 11.880 um between rows, spines 45.090 and 50.220 um; SLVT 27.8% of the top's cells and 11.9% of the slice's; 32 scan chains of 1,293 to 1,295 flops shift a random pattern through; no control output unknown after reset, on the RTL and the synthesized netlist.
 
+Run 4
+-----
+
+Run 4 took a new supply grid and bump map (commit ed16a96; specification, Power and layers), made from these causes, read in run 3's drop maps (ir/VDD.voltage.csv and ir/VSS.voltage.csv of that run) and DRC windows:
+
+- VSS in the vertical spine: the spine's M8 straps ended at x = 200.3 and 246.5 um, inside the spine, while the two columns of VSS bumps stood at 196.4 and 250.4 um, over the tiles beside it. The spine's own M9 straps were fed only through spines A and B, about 70 um away, and the middle of the spine read 120 to 137 mV.
+- The tiles: no M8 ran over them, so a tile's current spread across it only on the tile's own M6 pins, and each bump fed one or two M9 straps. The tiles' pins read 15 to 21 mV (2.1% to 3.0%).
+- The table macros: sign-off counts each macro at its Liberty power and the specification's 2.5 mW, 5.7 mW in all. The macros' 0.12 um M5 straps reached M8 through single V5 and V6 cuts, about 20 ohm a stack, and the macros read 13 to 17 mV above the spine around them.
+- DRC: the deck's rule V7.M7.EN.1, run alone on the whole GDS of run 3 (flat and hierarchical), found no marker. Sign-off runs the deck on windows cut from the layout with a margin; all 233 markers of its windows (86 once merged) lay on stacks whose V7 array the window's margin cut through while their M7 pad was kept whole. The minimum-width M7 pads, as wide as the cut, gave V7 no enclosure at its sides, so a cut-off array left its end cut enclosed on no pair of opposite sides.
+
+The new grid: M9 straps every 5.4 um a net; M8 straps over each tile in the bands between its pairs of M6 pins; every stack from M5 to M8 redrawn as three via arrays with one pad size on M6 and M7 (1 x 2 cuts on the core's straps, which encloses V7 by 44 nm at its sides); the macros' M5 straps 0.312 um wide with stacks of 4 x 8 cuts at every M8 crossing; and bumps on a regular 50 um grid per rail centred on the die, written into the configuration by scripts/bump_sources.py. Trial drop runs guided the changes: OpenROAD's drop analysis with run 3's instance power, on a routed layout whose signal wires were removed and whose grid was rebuilt. The first three rows are on run 3's layout; the last two on the first layout routed with the new grid, whose new cells had no power in that list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Run 3's grid with the regular bump map
+     - 4.92%
+     - 7.65%
+   * - M9 every 5.4 um a net
+     - 4.18%
+     - 3.94%
+   * - and M8 over the tiles
+     - 4.11%
+     - 3.94%
+   * - and the macros' stacks, none at the macros' edges
+     - 1.98%
+     - 1.57%
+   * - the grid of ed16a96
+     - 1.68%
+     - 1.57%
+
+In run 4 every check passed except three whose only failure was a stale pending row (drc, ir and record; the rows were removed in 9a8b469), and the sdc item of the AXI reset stayed open. Setup +70.2 ps at SS, hold +7.1 ps at FF, power 228.66 mW on the workload, and a drop of 1.70% on VDD (11.9 mV) and 1.57% on VSS (11.0 mV) against 2%. The verdict lines are in runs/signoff/sdm_slice_run4.txt.
+
+The project's Vt check then found the top's own cells at 28.01% SLVT (18,315 of 65,384) against 28%. The final stage now swaps SLVT cells that keep 150 ps of setup slack to LVT until 27% remain (commit f80bb05), which run 5 took.
+
+During run 4, a make call rebuilt the top's databases, netlist and parasitics from the floorplan, because the settings file had changed, between minutes 39 and 42 of the run; its GDS was not rewritten. The stages up to routing came out the same, and the final netlist then held a first version of the Vt swap. Run 4 is kept as the run that showed the new grid passing; run 5 is the record.
+
+
+
+Run 5
+-----
+
+Run 5 is the record (``make slice-signoff``, with ``--record``; the configuration and pending list of 9a8b469). Every check passed but one item, which stays open under its pending row: the AXI reset's input budget, where the locked ``axi_*`` entry misstates the specification (review row S3). The verdict is SIGNOFF OPEN; the top is not signed off until the lock gives the reset its own entry.
+
+- slack: setup +70.2 ps at SS (``core_rst_n`` to a control-line register), hold +7.1 ps at FF, in both modes and at every corner; output setup +179.7 ps at SS, output hold +47.8 ps at FF; 40,796 endpoints timed, 32 of them under the three exceptions.
+- ir: 1.70% on VDD (11.9 mV, at table macro 5) and 1.57% on VSS (11.0 mV, at tile 15 in the die's south-east corner) against 2%, from the 486 VDD and 360 VSS source points of the bump map.
+- drc: no marker beyond the rules that stock blocks break, on 288 of the 1,440 windows.
+- power: 228.6 mW on the workload at TT, 183.6 mW of it in the tiles (8.61 mW each from their own run) and the table macros; the macros' figures rest on their typical-only Liberty and are estimates.
+- size: 29,748 cells synthesized, 65,387 placed; cell area 8,263 um2 and 64.3% utilization outside the macros.
+
+The layout of this run, from the flow's reports: global routing ended with 4 gcell edges over capacity after repair (5 before), and detailed routing with no marker; 6,590 hold cells (3,873 of them placed on global routes); the flow's own worst setup slack +3.0 ps after routing, with margins for switching neighbours that sign-off does not take; the Vt step swapped 662 SLVT cells, leaving 17,653 of 65,384 (27.0%).
+
+The project's checks on the same layout (``make slice-checks`` and ``make slice-checks-bad``, the flat check with commit 3d7f475):
+
+- flat timing over both levels' netlists and parasitics: setup +43.3 ps at SS (inside a tile), hold +7.2 ps at FF; every driver annotated but one unconnected full-adder carry. Skew 58.1 ps at SS and 37.1 ps at FF over the 41,343 core_clk registers of both levels; at the tile boundary 51.5 ps and 30.7 ps, so the design aim of 30 ps is missed at both corners (the limit is 100 ps).
+- the bench on the routed top's netlist with the routed tiles' netlists (Poppy, no delays): 2.000 symbols a cycle across a page swap, latency 14 cycles, pass-through latency 2 cycles.
+- scan shift through all 32 chains (1,293 to 1,295 flops each); Vt mix 27.0% SLVT among the top's own cells and 11.6% over the slice's 393,227 cells; channels 11.772 um and 11.880 um, spines 45.090 um and 50.220 um; the four-state reset check on the RTL and on the synthesized netlist (its inputs unchanged since its run of the same day); the drop run's source points against their generator. Each bad input failed its check.
