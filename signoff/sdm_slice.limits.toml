@@ -41,6 +41,11 @@ input_ns = [0.0, 0.400]    # equalizer decision-feedback bus, north to south
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
+name = "axi_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.445]    # chip reset controller; gates the ready outputs in its first cycle
+
+[[timing.port]]
 name = "axi_*"
 modes = ["func"]
 input_ns = [0.0, 0.890]    # against axi_clk
@@ -86,3 +91,7 @@ max = 18
 figure = "bench_dfb_latency_cycles"    # FIGURE dfb_latency_cycles, pass-through
 min = 2
 max = 2
+
+[[goal]]
+figure = "die_area_um2"                # outline 444.852 x 318.060 um, fixed at RTL freeze
+max = 141500

@@ -23,3 +23,8 @@ ir_drop_pct = 1.0          # tile share of the 3% per rail; the top holds 2%
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# GOALS
+[[goal]]
+figure = "die_area_um2"                # outline 92.772 x 54.000 um, 56% utilization at start
+max = 5010
