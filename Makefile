@@ -81,7 +81,8 @@ $(foreach level,$(LEVELS),$(shell mkdir -p build/$(level) && \
         tile-final tile-gds tile-views tile-equiv tile-early tile-check-floorplan \
         tile-check-floorplan-bad tile-checks tile-checks-bad tile-check-utilization \
         tile-check-utilization-bad tile-check-vt tile-check-vt-bad tile-check-clock \
-        tile-check-clock-bad tile-check-scan tile-check-scan-bad tile-signoff ci-tile clean-tile
+        tile-check-clock-bad tile-check-scan tile-check-scan-bad tile-signoff tile-signoff-record ci-tile \
+        clean-tile
 
 all: tile
 
@@ -314,9 +315,14 @@ signoff:
 	done; \
 	exit $$status
 
-# Each level's run writes its figures to runs/signoff.csv and leaves its reports in
-# build/signoff/LEVEL, where the top's levels check finds the tile's.
+# Each level's run compares its main figures with runs/signoff.csv (sign-off's record check)
+# and leaves its reports in build/signoff/LEVEL, where the top's levels check finds the tile's.
+# The -record targets run the same and write the figures to runs/signoff.csv instead.
 tile-signoff: build/sdm_tile/final.gds build/sdm_tile/final.def
+	signoff run -j $(NUM_CORES) signoff/sdm_tile.toml > build/sdm_tile/logs/10_signoff.log 2>&1; \
+	  status=$$?; tail -n 3 build/sdm_tile/logs/10_signoff.log; exit $$status
+
+tile-signoff-record: build/sdm_tile/final.gds build/sdm_tile/final.def
 	signoff run -j $(NUM_CORES) --record signoff/sdm_tile.toml > build/sdm_tile/logs/10_signoff.log 2>&1; \
 	  status=$$?; tail -n 3 build/sdm_tile/logs/10_signoff.log; exit $$status
 

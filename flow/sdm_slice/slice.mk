@@ -130,7 +130,11 @@ $(SLICE)/placed.png: $(SLICE)/5_place.odb flow/sdm_slice/picture.tcl
 
 # SIGN-OFF
 # The tile's own run must have passed on the same GDS and RTL, which the levels check reads.
-.PHONY: slice-signoff
+.PHONY: slice-signoff slice-signoff-record
 slice-signoff: $(SLICE)/final.gds $(SLICE)/final.def build/sdm_tile/final.gds
+	signoff run -j $(NUM_CORES) signoff/sdm_slice.toml > $(SLICE)/logs/10_signoff.log 2>&1; \
+	  status=$$?; tail -n 3 $(SLICE)/logs/10_signoff.log; exit $$status
+
+slice-signoff-record: $(SLICE)/final.gds $(SLICE)/final.def build/sdm_tile/final.gds
 	signoff run -j $(NUM_CORES) --record signoff/sdm_slice.toml > $(SLICE)/logs/10_signoff.log 2>&1; \
 	  status=$$?; tail -n 3 $(SLICE)/logs/10_signoff.log; exit $$status
