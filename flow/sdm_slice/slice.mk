@@ -131,10 +131,28 @@ $(SLICE)/placed.png: $(SLICE)/5_place.odb flow/sdm_slice/picture.tcl
 # SIGN-OFF
 # The tile's own run must have passed on the same GDS and RTL, which the levels check reads.
 .PHONY: slice-signoff slice-signoff-record
-slice-signoff: $(SLICE)/final.gds $(SLICE)/final.def build/sdm_tile/final.gds
+# Sign-off reads the tile's views of all three corners, and the flow builds only the slow and
+# fast ones.
+slice_signoff_inputs = $(SLICE)/final.gds $(SLICE)/final.def build/sdm_tile/final.gds $(TILE_VIEWS)/ss.done \
+                       $(TILE_VIEWS)/ff.done $(TILE_VIEWS)/tt.done
+
+slice-signoff: $(slice_signoff_inputs)
 	signoff run -j $(NUM_CORES) signoff/sdm_slice.toml > $(SLICE)/logs/10_signoff.log 2>&1; \
 	  status=$$?; tail -n 3 $(SLICE)/logs/10_signoff.log; exit $$status
 
-slice-signoff-record: $(SLICE)/final.gds $(SLICE)/final.def build/sdm_tile/final.gds
+slice-signoff-record: $(slice_signoff_inputs)
 	signoff run -j $(NUM_CORES) --record signoff/sdm_slice.toml > $(SLICE)/logs/10_signoff.log 2>&1; \
 	  status=$$?; tail -n 3 $(SLICE)/logs/10_signoff.log; exit $$status
+
+# CLOCK MEASUREMENT
+# Insertion by region, clock buffers and hold cells by path class on one stage's database:
+# make slice-measure MEASURE_STAGE=6_cts (placement wires), 7_route (extracted) or 8_final
+# (with MEASURE_SPEF=build/sdm_slice/final.spef).
+MEASURE_STAGE ?= 8_final
+.PHONY: slice-measure
+slice-measure: $(SLICE)/measure.always
+
+build/%/measure.always:
+	MEASURE_STAGE=$(MEASURE_STAGE) MEASURE_REPORT=$(CURDIR)/build/$*/reports/measure_$(MEASURE_STAGE).txt \
+	  $(if $(MEASURE_SPEF),MEASURE_SPEF=$(abspath $(MEASURE_SPEF))) $(level_env) $(slice_two_corners) \
+	  $(call run_layout,flow/$*/measure_clock.tcl,build/$*/logs/measure_$(MEASURE_STAGE).log)
