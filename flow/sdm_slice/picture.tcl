@@ -7,16 +7,20 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $::env(TILE_LEF)
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros alone, without the supply mesh, the wires and the fences drawn over them. At
-# 0.12 um a pixel a cell row is two pixels tall, enough for the cells to be drawn. The README's
-# picture is drawn at 0.45 um a pixel, about 1,000 pixels wide, where cells are too small to
-# show, so it draws the signal wires instead (PICTURE_WIRES).
+# Cells, tiles and macros, without the supply mesh, the fences and, unless PICTURE_WIRES is set,
+# the signal wires drawn over them. A cell row must be at least one pixel tall to be drawn, so
+# the README's picture is made at 0.25 um a pixel. The layers stay on, so that the tiles' and
+# macros' obstructions fill their outlines.
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.12}]
-set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES) ? "true" : "false"}]
 save_image -resolution $resolution \
-  -display_option [list Layers/* [expr {$wires ? "true" : "false"}]] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option [list Nets/Signal $wires] \
+  -display_option [list Nets/Clock $wires] \
+  -display_option [list Nets/Reset $wires] \
+  -display_option [list Nets/Scan $wires] \
+  -display_option [list Nets/Analog $wires] \
   -display_option {Misc/Regions false} \
   -display_option {Instances/Physical/* false} \
   $::env(PICTURE_PNG)

@@ -121,7 +121,7 @@ README_PICTURE := doc/images/sdm_slice.png
 .PHONY: readme-picture
 readme-picture: $(SLICE)/final.def flow/sdm_slice/picture.tcl
 	@mkdir -p $(dir $(README_PICTURE))
-	PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=$(README_PICTURE) PICTURE_RESOLUTION=0.45 PICTURE_WIRES=1 TILE_LEF=$(TILE_LEF) \
+	PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=$(README_PICTURE) PICTURE_RESOLUTION=0.25 TILE_LEF=$(TILE_LEF) \
 	  $(call run_openroad,flow/sdm_slice/picture.tcl,$(SLICE)/logs/9_readme_picture.log)
 
 $(SLICE)/placed.png: $(SLICE)/5_place.odb flow/sdm_slice/picture.tcl

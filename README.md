@@ -7,7 +7,7 @@ The design has two levels: `sdm_tile` (16 constellation points with their distan
 
 ![Routed top](doc/images/sdm_slice.png)
 
-*The routed top of sign-off run 5 (`make readme-picture`), 444.852 x 318.060 um: 16 tiles in four rows about two horizontal spines and a vertical spine, with the table macros in the vertical spine. The pass-through's M7 wires run north to south over the tiles.*
+*The routed top of sign-off run 5 (`make readme-picture`), 444.852 x 318.060 um, drawn without the supply mesh and the wires: 16 tiles (blue) in four rows about spine A (north) and spine B (south), the eight table macros (green) in two columns of the vertical spine with the centre logic between them, and the spines' registers, merges and pass-through band. Samples enter at the west end of spine A, LLRs leave at the east end of spine B, the register port enters at the north end of the vertical spine, and the pass-through runs from the north edge to the south edge on M7 over the tiles.*
 
 Status
 ------
