@@ -136,5 +136,5 @@ The layout of this run, from the flow's reports: global routing ended with 4 gce
 The project's checks on the same layout (``make slice-checks`` and ``make slice-checks-bad``, the flat check with commit 3d7f475):
 
 - flat timing over both levels' netlists and parasitics: setup +43.3 ps at SS (inside a tile), hold +7.2 ps at FF; every driver annotated but one unconnected full-adder carry. Skew 58.1 ps at SS and 37.1 ps at FF over the 41,343 core_clk registers of both levels; at the tile boundary 51.5 ps and 30.7 ps, so the design aim of 30 ps is missed at both corners (the limit is 100 ps).
-- the bench on the routed top's netlist with the routed tiles' netlists (Poppy, no delays): 2.000 symbols a cycle across a page swap, latency 14 cycles, pass-through latency 2 cycles.
+- the bench on the routed top's netlist with the routed tiles' netlists (the simulator, four states, no delays): 2.000 symbols a cycle across a page swap, latency 14 cycles, pass-through latency 2 cycles.
 - scan shift through all 32 chains (1,293 to 1,295 flops each); Vt mix 27.0% SLVT among the top's own cells and 11.6% over the slice's 393,227 cells; channels 11.772 um and 11.880 um, spines 45.090 um and 50.220 um; the four-state reset check on the RTL and on the synthesized netlist (its inputs unchanged since its run of the same day); the drop run's source points against their generator. Each bad input failed its check.
