@@ -307,6 +307,7 @@ tile-check-scan-bad: $(SCAN)/cells.v build/sdm_tile/final.v tests/cases/short_sc
 # SIGN-OFF
 # A whole run takes the machine's memory for a while: one at a time. make signoff builds both
 # levels to GDS, runs sign-off on each in turn and then the project's own checks.
+# SIGNOFF_FLAGS=--release adds sign-off's release bars to both levels' runs.
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -319,7 +320,7 @@ signoff:
 # and leaves its reports in build/signoff/LEVEL, where the top's levels check finds the tile's.
 # The -record targets run the same and write the figures to runs/signoff.csv instead.
 tile-signoff: build/sdm_tile/final.gds build/sdm_tile/final.def
-	signoff run -j $(NUM_CORES) signoff/sdm_tile.toml > build/sdm_tile/logs/10_signoff.log 2>&1; \
+	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) signoff/sdm_tile.toml > build/sdm_tile/logs/10_signoff.log 2>&1; \
 	  status=$$?; tail -n 3 build/sdm_tile/logs/10_signoff.log; exit $$status
 
 tile-signoff-record: build/sdm_tile/final.gds build/sdm_tile/final.def

@@ -137,7 +137,7 @@ slice_signoff_inputs = $(SLICE)/final.gds $(SLICE)/final.def build/sdm_tile/fina
                        $(TILE_VIEWS)/ff.done $(TILE_VIEWS)/tt.done
 
 slice-signoff: $(slice_signoff_inputs)
-	signoff run -j $(NUM_CORES) signoff/sdm_slice.toml > $(SLICE)/logs/10_signoff.log 2>&1; \
+	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) signoff/sdm_slice.toml > $(SLICE)/logs/10_signoff.log 2>&1; \
 	  status=$$?; tail -n 3 $(SLICE)/logs/10_signoff.log; exit $$status
 
 slice-signoff-record: $(slice_signoff_inputs)
