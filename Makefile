@@ -48,7 +48,9 @@ SCAN_ENABLE_sdm_tile := scan_en
 SCAN_OUTPUTS_sdm_tile := scan_out
 
 # Inputs of every layout step. The levels' make files use them in their rules, so they come first.
-COMMON_TCL := $(wildcard flow/common/*.tcl)
+# The list is written out, so that a script of its own in flow/common (the hand-off views) makes
+# no step stale.
+COMMON_TCL := flow/common/setup.tcl flow/common/report.tcl flow/common/clock.tcl flow/common/scan.tcl
 # Each level's steps depend on the hooks that they source.
 HOOKS_sdm_tile := tools/hooks/constraints.tcl
 HOOKS_sdm_slice := tools/hooks/constraints.tcl tools/hooks/slice_repair.tcl
