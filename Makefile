@@ -58,6 +58,8 @@ stage_inputs = $$(SDC_$$*) flow/$$*/settings.tcl $(COMMON_TCL) $$(HOOKS_$$*) bui
 
 include flow/sdm_slice/slice.mk
 include scripts/checks.mk
+include scripts/views.mk
+include scripts/bench.mk
 
 # Environment of every step of one level, from the level's name ($*).
 level_env = DESIGN_NAME=$* \
@@ -337,7 +339,7 @@ tile-signoff-record: build/sdm_tile/final.gds build/sdm_tile/final.def
 # runs even when one before failed.
 CI_STEPS := ci-function-sdm_slice ci-function-sdm_tile ci-tile tile-check-floorplan-bad tile-checks \
             tile-checks-bad slice-early slice-check-reset slice-check-reset-bad slice-check-sources \
-            slice-check-sources-bad
+            slice-check-sources-bad quantizer-exhaustive-rtl quantizer-exhaustive-rtl-bad tile-bench tile-bench-bad
 
 .PHONY: ci ci-function-%
 ci:

@@ -35,9 +35,10 @@ endef
         slice-check-reset-bad slice-check-scan slice-check-scan-bad slice-check-bench slice-check-bench-bad
 
 slice-checks: slice-check-flat slice-check-channels slice-check-vt slice-check-reset slice-check-scan slice-check-bench \
-              slice-check-sources
+              slice-check-sources quantizer-exhaustive-netlist
 slice-checks-bad: slice-check-flat-timing-bad slice-check-flat-skew-bad slice-check-channels-bad slice-check-vt-bad \
-                  slice-check-reset-bad slice-check-scan-bad slice-check-bench-bad slice-check-sources-bad
+                  slice-check-reset-bad slice-check-scan-bad slice-check-bench-bad slice-check-sources-bad \
+                  quantizer-exhaustive-netlist-bad
 
 slice-check-flat: $(SLICE_CHECKS)/flat_ss.log $(SLICE_CHECKS)/flat_ff.log
 slice-check-channels: $(SLICE_CHECKS)/channels.log

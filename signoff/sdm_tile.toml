@@ -69,3 +69,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for a scan flop and stitches two chains by place; the RTL leaves scan_in unread and ties scan_out low"
+
+# TILE BENCH
+# The slice bench cannot see which of two tied points wins, since the LLRs are equal for either,
+# so the tile's own bench checks the tie-break rule on the tile's result port.
+[[extra_bench]]
+top = "sdm_tile_tb"
+files = ["models/ICGx1_ASAP7_75t_L.v", "tb/sdm_model_pkg.sv", "tb/sdm_tile_tb.sv"]
+plusargs = ["+test=random", "+test=ties"]

@@ -118,6 +118,29 @@ package sdm_model_pkg;
     return result;
   endfunction
 
+  // The same search over a set of any size, such as the sixteen points of one tile.
+  function automatic result_t demap_set(lane_rows_t rows, point_t points []);
+    logic [9:0] point_distance [];
+    result_t result;
+    int winner;
+    point_distance = new[points.size()];
+    winner = 0;
+    for (int p = 0; p < points.size(); p++) begin
+      point_distance[p] = distance(rows, points[p]);
+      if ({point_distance[p], point_label(points[p])} < {point_distance[winner], point_label(points[winner])})
+        winner = p;
+    end
+    result.minimum = point_distance[winner];
+    result.label = point_label(points[winner]);
+    for (int k = 0; k < LABEL_BITS; k++) begin
+      result.counter[k] = 10'(EMPTY);
+      for (int p = 0; p < points.size(); p++)
+        if (points[p][12 + k] != result.label[k])
+          result.counter[k] = min10(result.counter[k], point_distance[p]);
+    end
+    return result;
+  endfunction
+
   // Reduction in the order of the hardware: 16 points per tile, then 16 tiles.
   function automatic result_t demap_tree(lane_rows_t rows, point_t points [POINTS]);
     result_t level [POINTS];

@@ -10,6 +10,7 @@ module sdm_tb;
   localparam int HISTORY = 8;            // pass-through history, in cycles
   localparam int MAX_ACCESSES = 8192;
   localparam int MAX_CYCLES = 24000;
+  localparam int QUANTIZER_CYCLES = 100000; // the exhaustive quantizer run alone
   localparam int MAX_ERRORS = 8;
   localparam int ACCESS_TIMEOUT = 400;   // core cycles without a handshake before a wait fails
   localparam int NO_VALUE = -1000;       // no component value reaches the bin
@@ -150,6 +151,7 @@ module sdm_tb;
     logic [32*LANES-1:0] data;
     logic page;
     logic [2:0] shift;
+    logic [7:0] gain [COMPONENTS];
     logic [5:0] bin [LANES][COMPONENTS];
     lane_rows_t rows [LANES];
     result_t results [LANES];
@@ -262,11 +264,14 @@ module sdm_tb;
   // RECORDS
   bit out_valid_seen [MAX_CYCLES];
   bit in_valid_sent [MAX_CYCLES];
+  int cycle_limit;
   int errors;
   int outputs_checked;
   int responses_checked;
   string test_name;
   int dfb_checked;
+
+  logic [255:0] quantizer_checked [COMPONENTS*LANES][256];  // by table and gain, one bit for each x
 
   // CONFIGURATION PLANS
   point_t plan [POINTS];
@@ -291,6 +296,7 @@ module sdm_tb;
       foreach (test_name[i])
         seed = seed * 31 + int'(test_name[i]);
       void'($value$plusargs("seed=%d", seed));
+      cycle_limit = (test_name == "quantizer") ? QUANTIZER_CYCLES : MAX_CYCLES;
       test_state = {32'h9e3779b9, 32'(seed)} ^ 64'h0123_4567_89ab_cdef;
       stream_state = {32'h7f4a7c15, 32'(seed)} ^ 64'h5555_aaaa_3333_cccc;
       bus_state = {32'h2545f491, 32'(seed)} ^ 64'h0f0f_f0f0_1234_4321;
@@ -361,6 +367,9 @@ module sdm_tb;
         out_valid_seen[i] = 1'b0;
         in_valid_sent[i] = 1'b0;
       end
+      for (int i = 0; i < COMPONENTS*LANES; i++)
+        for (int g = 0; g < 256; g++)
+          quantizer_checked[i][g] = '0;
       errors = 0;
       outputs_checked = 0;
       responses_checked = 0;
@@ -647,6 +656,8 @@ module sdm_tb;
       if (flight[slot].valid) begin
         flight[slot].page = active_page;
         flight[slot].shift = shifts[active_page];
+        for (int c = 0; c < COMPONENTS; c++)
+          flight[slot].gain[c] = gains[active_page][c];
         if (!config_known)
           flight[slot].unknown = 1'b1;
         for (int l = 0; l < LANES; l++)
@@ -1089,6 +1100,8 @@ endtask
           llr_known = 1'b1;
           outputs_checked++;
         end
+        if (expected_out_valid && out_valid === 1'b1 && out_llr === expected_out_llr)
+          mark_quantized(flight[expected_slot]);
       end
 
       if (m >= 2) begin
@@ -1122,12 +1135,19 @@ endtask
         if (slave_state == S_RRESP) begin
           accesses[current_id].resp = axi_rresp;
           accesses[current_id].rdata = axi_rdata;
-          if (axi_rresp !== accesses[current_id].expected_resp || (axi_rdata & accesses[current_id].rdata_care) !== accesses[current_id].expected_rdata)
+          if (axi_rresp !== accesses[current_id].expected_resp || (axi_rdata & accesses[current_id].rdata_care) !== (accesses[current_id].expected_rdata & accesses[current_id].rdata_care))
             fail($sformatf("read of %h (issued at edge %0d) gives %b %h, expected %b %h", accesses[current_id].address,
                            accesses[current_id].issue_edge, axi_rresp, axi_rdata, accesses[current_id].expected_resp, accesses[current_id].expected_rdata));
         end
       end
     endtask
+
+    // Each (x, gain) pair of each table whose sample came out as the model expects.
+    static function void mark_quantized(flight_t sample);
+      for (int l = 0; l < LANES; l++)
+        for (int c = 0; c < COMPONENTS; c++)
+          quantizer_checked[COMPONENTS*l + c][sample.gain[c]][sample.data[32*l + 8*c +: 8]] = 1'b1;
+    endfunction
 
     // ACCESS REQUESTS
     static function int new_access(bit write, logic [14:0] address, logic [31:0] data, logic [3:0] strobe, int address_delay, int data_delay);
@@ -2509,6 +2529,114 @@ accesses[id].done = 1'b0;
       cycles(20);
     endtask
 
+    // EXHAUSTIVE QUANTIZER
+    // Every x at every gain through all eight quantizers, checked at the LLRs. The only point at
+    // distance 0 has levels 0 and label 0. For each component c, one point with level 1 there
+    // and label bit 2c set and one with level 2 and label bit 2c+1 set give the counter-minimums
+    // 1 + bin[2:0] and 1 + bin[5:3], so with shift 0 the LLRs of bits 2c and 2c+1 spell the bin
+    // of component c. Every other point has label 0 and counts for no counter-minimum.
+    static function row_t spelling_row(int bin);
+      row_t row;
+      for (int k = 0; k < LEVELS; k++)
+        row[8*k +: 8] = 8'd200;
+      row[7:0] = 8'd0;
+      row[15:8] = 8'(1 + bin % 8);
+      row[23:16] = 8'(1 + bin / 8);
+      return row;
+    endfunction
+
+    static task test_quantizer();
+      bit special [4096];
+      int code;
+      int checked;
+
+      reset_and_wait();
+
+      // Map: the spelling points in random places, the rest on other codes with label 0.
+      for (int p = 0; p < POINTS; p++)
+        point_order[p] = p;
+      for (int p = POINTS - 1; p > 0; p--) begin
+        int other;
+        int keep;
+        other = random_below(p + 1);
+        keep = point_order[p];
+        point_order[p] = point_order[other];
+        point_order[other] = keep;
+      end
+      foreach (special[i])
+        special[i] = 1'b0;
+      plan[point_order[0]] = '0;
+      special[0] = 1'b1;
+      for (int c = 0; c < COMPONENTS; c++)
+        for (int level = 1; level <= 2; level++) begin
+          plan[point_order[2*c + level]] = {8'(1 << (2*c + level - 1)), 12'(level << (3*c))};
+          special[level << (3*c)] = 1'b1;
+        end
+      code = 0;
+      for (int p = 2*COMPONENTS + 1; p < POINTS; p++) begin
+        do
+          code++;
+        while (special[code]);
+        plan[point_order[p]] = {8'h00, 12'(code)};
+      end
+
+      // The LLRs must tell every bin of a component from every other.
+      for (int c = 0; c < COMPONENTS; c++) begin
+        logic [11:0] spelled [BINS];
+        for (int bin = 0; bin < BINS; bin++) begin
+          lane_rows_t rows;
+          lane_llr_t llrs;
+          for (int other = 0; other < COMPONENTS; other++)
+            rows[other] = spelling_row((other == c) ? bin : 0);
+          llrs = lane_llrs(demap(rows, plan), 3'd0);
+          spelled[bin] = llrs[12*c +: 12];
+          for (int lower = 0; lower < bin; lower++)
+            if (spelled[lower] == spelled[bin])
+              fail($sformatf("bench: bins %0d and %0d of component %0d give the same LLRs", lower, bin, c));
+        end
+      end
+
+      load_points();
+      for (int page = 1; page >= 0; page--) begin
+        for (int bin = 0; bin < BINS; bin++)
+          for (int lane = 0; lane < LANES; lane++)
+            for (int component = 0; component < COMPONENTS; component++)
+              write_row(lane, component, page, bin, spelling_row(bin));
+        wait_idle();
+        if (page == 1)
+          write_register(CTRL_ADDRESS, 32'h1);
+      end
+
+      // One gain a page: its samples follow the swap, while the next gain goes to the other page.
+      // In sample j, component c of lane l is j XOR 37 (4 l + c), so each takes every x once.
+      for (int gain = 0; gain < 256; gain++) begin
+        int idle;
+        idle = 1 - int'(active_page);
+        for (int c = 0; c < COMPONENTS; c++)
+          void'(post_write(gain_address(idle, c), 32'(gain)));
+        wait_samples();
+        wait_idle();
+        write_register(CTRL_ADDRESS, 32'(idle));
+        for (int j = 0; j < 256; j++) begin
+          logic [32*LANES-1:0] data;
+          for (int l = 0; l < LANES; l++)
+            for (int c = 0; c < COMPONENTS; c++)
+              data[32*l + 8*c +: 8] = 8'(j) ^ 8'(37 * (COMPONENTS*l + c));
+          push_sample(data);
+        end
+      end
+      wait_samples();
+      cycles(20);
+
+      checked = 0;
+      for (int i = 0; i < COMPONENTS*LANES; i++)
+        for (int gain = 0; gain < 256; gain++)
+          checked += $countones(quantizer_checked[i][gain]);
+      $display("QUANTIZER %0d of %0d (x, gain) pairs checked on %0d quantizers", checked, 256*256*COMPONENTS*LANES, COMPONENTS*LANES);
+      if (checked != 256*256*COMPONENTS*LANES)
+        fail($sformatf("%0d (x, gain) pairs were not checked", 256*256*COMPONENTS*LANES - checked));
+    endtask
+
     // RANDOM MIX
     // Traffic, accesses of every kind, both resets and ready stalls at random. Gains stay at 32
     // or less and x within -12 to 12, so the bins stay within the rows loaded.
@@ -2614,6 +2742,7 @@ accesses[id].done = 1'b0;
         "directed": test_directed();
         "sweep": test_sweep();
         "random": test_random_mix();
+        "quantizer": test_quantizer();
         default: fail($sformatf("bench: no test named %s", test_name));
       endcase
       wait_idle();
@@ -2679,7 +2808,7 @@ accesses[id].done = 1'b0;
   // next cycle are driven a quarter period later.
   always @(posedge core_clk) begin : edges
     edge_index = edge_index + 1;
-    if (edge_index >= MAX_CYCLES) begin
+    if (edge_index >= cycle_limit) begin
       $display("BENCH FAIL: watchdog, the test %s is still running after %0d cycles", test_name, edge_index);
       $finish;
     end
