@@ -53,7 +53,7 @@ SCAN_OUTPUTS_sdm_tile := scan_out
 COMMON_TCL := flow/common/setup.tcl flow/common/report.tcl flow/common/clock.tcl flow/common/scan.tcl
 # Each level's steps depend on the hooks that they source.
 HOOKS_sdm_tile := tools/hooks/constraints.tcl
-HOOKS_sdm_slice := tools/hooks/constraints.tcl tools/hooks/slice_repair.tcl
+HOOKS_sdm_slice := tools/hooks/constraints.tcl tools/hooks/slice_repair.tcl tools/hooks/plain_timing.tcl
 stage_inputs = $$(SDC_$$*) flow/$$*/settings.tcl $(COMMON_TCL) $$(HOOKS_$$*) build/%/flow.env
 
 include flow/sdm_slice/slice.mk

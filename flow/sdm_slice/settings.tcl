@@ -115,8 +115,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # CLOCK TREE
 # Clock wires are estimated as M5, as in the tile. The tree is held to 30 ps of skew between
 # the tile's registers, which the tile's views give as insertion delay at its clock pin, and
-# the top's. Repair keeps 10 ps of setup for routing and no hold margin, since its sign-off aim
-# already counts crosstalk on hold.
+# the top's. Repair keeps 10 ps of setup for routing and 5 ps of hold. It times both corners in
+# one session, where the port budgets count from one register near the mean at both corners.
+# With no hold margin, one AXI input then missed hold by 1.9 ps with each corner timed alone.
 set clock_wire_layer M5
 set clock_max_skew 30
 set tile_cell sdm_tile
@@ -124,7 +125,7 @@ set tile_clock core_clk
 set macro_cell fakeregfile_128x64
 set macro_read_clock rclk
 set cts_setup_margin 10
-set hold_margin 0
+set hold_margin 5
 
 # Hold repair may use the kit's delay cells, which the pattern for narrow cells bars. With the
 # 5% derates on about 330 ps of tree at FF, short paths between registers on different branches
@@ -175,13 +176,3 @@ set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-
-# THRESHOLD FLAVOURS
-# Repair takes SLVT cells freely, and the top's own cells came out at 28.0% SLVT in the first
-# route of the present grid, against the specification's 28%. After routing, SLVT cells whose
-# outputs keep at least 150 ps of setup slack become their LVT twins, in the order of their
-# slack and in batches, until 27% of the top's cells are SLVT; LVT cells have the same layout,
-# so no wire moves.
-set slvt_share_aim 0.27
-set vt_swap_min_slack 150
-set vt_swap_batch 200
