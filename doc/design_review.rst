@@ -1,7 +1,7 @@
 Design review
 =============
 
-Findings R1 to R12 come from the review of the plan before design work and S1 to S4 from a second review of it. P1 and P2 come from the first placement of the top, which changed the architecture and was reviewed the same way. Each fix below is part of the specification.
+Findings R1 to R12 come from the review of the plan before design work and S1 to S4 from a second review of it. P1 to P3 come from the first placement of the top, which changed the architecture and was reviewed the same way. C1 to C4 come from the closure of the signed-off top: its clock, its flow timing and the gaps that sign-off's function checks left. Each fix below is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +85,8 @@ Findings R1 to R12 come from the review of the plan before design work and S1 to
    * - S3
      - The AXI ready outputs must fall in the first cycle of an AXI reset, so they are gated by ``axi_rst_n`` without a register. The locked port entry ``axi_*`` gives ``axi_rst_n`` an 890 ps input budget where the resets should have 445 ps (half the core period), and 890 + 890 + 27 ps is more than the 1778 ps period.
      - serious
-     - The combinational gating is specified, and the reset's budget is 445 ps in the constraints. The difference from the locked entry stands as an open item until the limits are corrected.
-     - bench run: AXI reset, and the sign-off timing check
+     - The combinational gating is specified, and the reset's budget is 445 ps in the constraints and, since the limits were amended, in their own ``axi_rst_n`` entry.
+     - bench run: AXI reset; the sign-off sdc and slack checks of the top's run 6 (the first on the amended limits, from a clean clone) and its release run 7
    * - S4
      - The outcome of a write already accepted when an AXI reset arrives was undefined.
      - minor
@@ -107,4 +107,23 @@ Findings R1 to R12 come from the review of the plan before design work and S1 to
      - minor
      - Each spine half has its own copy of the point write bus, loaded at H+2 beside its four tiles, so the point register still changes at H+3. The output register has no reset and follows the valid line, whose registers take the reset at r, so ``out_valid`` falls after edge r+1 and the sample that reaches the output register at r still comes out.
      - top placed timing of the point bus and output paths, bench run: core reset
-
+   * - C1
+     - The tree built from the west entry gave run 5's top 6,590 hold cells, 3,189 of them on the pass-through's port paths, and 51.5 ps of skew at the tile boundary at SS against the 30 ps aim. A port's hold check compares a reference register at the mean arrival with the capturing register, which share only the tree's root buffers, so the derates on the rest cost about 21 ps a bit.
+     - minor
+     - Four kinds of designed tree were tried from run 5's placement (an H-tree from the die centre, skew on purpose along the pass-through, an evened tree, scan chains regrouped by leaf), and none kept timing and the Vt mix with fewer hold cells; the tree stays, and C2 took the hold cells from 6,590 to 3,835. The 30 ps aim stays missed at SS; the 100 ps limit is met.
+     - runs/slice_clock.rst; ``make slice-measure``; the flat timing check's skew figures
+   * - C2
+     - The flow's repair worked on a timer 67 ps more pessimistic on setup and 5 ps on hold than sign-off, by the layout tool's crosstalk and late-data terms, and read the port budgets before the SPEF. It padded hold on paths that met it and left 28.0% of the top's own cells SLVT, which a post-route swap then cut to 27.0%.
+     - minor
+     - Repair and the final step time without those terms, keep 5 ps of hold, and read the constraints after the SPEF. The final step now agrees with sign-off within 7.7 ps on the worst 100 endpoints at SS and FF; the top has 3,835 hold cells and 6.8% SLVT, and the swap is gone.
+     - runs/slice_timing.rst; the release sign-off run 7 of the top
+   * - C3
+     - Mutants survived the bench: in the tile, the merge tie-break's ``label[5]`` stuck at 0; in the top, ``point_access`` inverted in a point port's ``member`` logic, and ``point_write`` inverted or stuck at 1 in the ``cfg_wdata`` logic. The tie-break cannot be seen at the slice's ports, since two points tied in distance give equal LLRs.
+     - minor
+     - The tile's own bench checks its result port with ties between every two slots and kills the tile survivor. The three top survivors change no output: ``cfg_wdata`` and ``member`` take their inputs from ``axi_clk`` registers, which cannot change between the access's edge H and H+4, so loading them at H+1 (inverted) or in every cycle (stuck at 1) gives the same value at the H+3 write and the H+4 read, and ``cfg_we`` is low in the other cycles. They stay listed as survivors.
+     - tile bench run ``ties`` (sign-off's mutants check of the tile); the top's mutants check lists the three
+   * - C4
+     - Sign-off's RTL equivalence leaves the 36 compare points of the quantizers' bin registers (``u_quant_stage.bin_codes``) to random simulation.
+     - minor
+     - A bench run drives every 8-bit input at every gain through all eight quantizers, 524,288 pairs, and checks the LLRs against the model, on the RTL and on the routed top's netlist.
+     - ``make quantizer-exhaustive-rtl`` (CI) and ``quantizer-exhaustive-netlist`` (the top's checks), each with a moved bin edge as its bad input

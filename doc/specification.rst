@@ -404,6 +404,30 @@ At 100 ps each of the 3,136 result bits (16 tiles x 196) needs about five hold b
 
 All timing through the macros rests on their typical-only Liberty, so such figures are estimates, and sign-off derates those views by 10%.
 
+The tree is built by the tree builder from the ``core_clk`` entry on the west edge in the row channel, with a 30 ps skew limit over all of its sinks, the tile clock pins counted with the tile's own tree from its views. The macros' read clocks are taken off before the tree is built and joined to its nearest leaves, and ``axi_clk`` gets buffers at its root until its registers' mean arrival meets that of ``core_clk`` at SS. The figures it is built for, and those measured on the routed top of sign-off run 5 (runs/slice_clock.rst), are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Derivation
+     - Run 5
+   * - Insertion at the top's registers, SS
+     - about 500 um from the entry to the farthest tile pin at about 0.6 ps/um, plus the tile's own tree of about 140 ps
+     - 456.1 ps mean (434.4 to 485.7)
+   * - Insertion at the top's registers, FF
+     - 0.6 times the SS figure
+     - 275.5 ps mean
+   * - Derate on the uncommon clock path, FF
+     - 5% on each side of a path whose registers share only the root buffers (about 60 ps), so about 21 ps
+     - 21 ps on the port hold paths
+   * - Skew at the tile boundary
+     - tile clock pins within 20 ps, tile's own spread up to 20 ps, top's stage 9 and table stage within the 30 ps limit
+     - 51.5 ps at SS, 30.7 ps at FF (aim 30 ps, limit 100 ps)
+
+The derate and the skew set the hold padding on the port paths. A port's budget counts from a register at the mean arrival, so a hold check at an input compares that register's early arrival with the capturing register's late one, and about 25 to 40 ps must be added to each input bit whose own path is a buffer. Along the pass-through the checks at ``dfb_in``, between the stages and at ``dfb_out`` share the stages' arrivals, so skew on purpose moves this padding between them and removes none. A tree from the die centre would place the common root later, but every branch would then run about 480 um from the west entry, and at about 38 ps a repeated stage that costs 150 ps more insertion than the tree above.
+
 
 Power and layers
 ----------------
@@ -436,7 +460,14 @@ The design has full scan, shifted in mode ``shift`` at 100 MHz with both clocks 
 - Clock gates stand on the table writes (one per macro) and on the point registers (48 per tile). All are behind the ``sdm_clock_gate`` wrapper around the kit's ``ICGx1_ASAP7_75t_L``, with ``scan_en`` on the test enable.
 - The kit's simulation model of the table macro has other ports than its LEF and Liberty (one clock, no mask, and writes that OR into the row). The ``sdm_table_ram`` wrapper therefore comes with a model of ours, models/fakeregfile_128x64.sv, written from the Liberty pins and used in every RTL and netlist run.
 
-Chain lengths follow from synthesis and are not known yet.
+Each of the 32 chains holds 1,140 flops of its tile chain and 154 or 155 of the top, 4,956 top flops and two lockup latches in all. One chain holds the ``axi_clk`` segment of 101 flops between the latches.
+
+Verification
+------------
+
+The testbench checks both levels at their ports against the reference model (tb/sdm_model_pkg.sv), under sign-off's bench, coverage and mutant checks. The tile also has a bench of its own, which checks its result and read ports with ties in distance between every two slots, because the LLRs of the slice are the same whichever of two tied points wins.
+
+Sign-off's RTL equivalence leaves the 36 compare points of the quantizers' bin registers (``u_quant_stage.bin_codes``) to random simulation. These rest on an exhaustive run: every 8-bit input at every gain through all eight quantizers, 524,288 pairs, each checked at the LLRs against the model, on the RTL (``make quantizer-exhaustive-rtl``) and on the routed top's netlist with the routed tiles (``make quantizer-exhaustive-netlist``).
 
 
 Targets
