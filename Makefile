@@ -58,6 +58,7 @@ stage_inputs = $$(SDC_$$*) flow/$$*/settings.tcl $(COMMON_TCL) $$(HOOKS_$$*) bui
 
 include flow/sdm_slice/slice.mk
 include scripts/checks.mk
+include scripts/views.mk
 include scripts/bench.mk
 
 # Environment of every step of one level, from the level's name ($*).
