@@ -166,7 +166,7 @@ define make_view
 @mkdir -p build/$*/views
 @echo "$@"; $(level_env) LIB_FILES="$(LIB_FILES_$(1))" VIEW_CORNER=$(1) BLOCK_VIEW=1 \
   $(call run_layout,flow/$*/views.tcl,build/$*/logs/9_views_$(1).log)
-@touch $@ && for view in build/$*/views/$*_$(1).lib build/$*/views/$*.lef; do \
+@touch $@ && for view in build/$*/views/$*_$(1).lib $(if $(filter ss,$(1)),build/$*/views/$*.lef); do \
   if [ -f $$view ]; then touch -r $@ $$view; fi; \
 done
 endef
@@ -182,7 +182,8 @@ build/%/views/tt.done: $(view_inputs)
 	$(call make_view,tt)
 
 # The views by name, for the top's steps that read them. Each session's views take the time of
-# its .done file, so that they are not older than it.
+# its .done file, so that they are not older than it. Only the slow session writes the LEF, and
+# only it may move the LEF's time, or every later view would make the top's layout stale.
 build/sdm_tile/views/sdm_tile.lef: build/sdm_tile/views/ss.done ;
 build/sdm_tile/views/sdm_tile_%.lib: build/sdm_tile/views/%.done ;
 
