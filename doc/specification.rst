@@ -460,7 +460,7 @@ The design has full scan, shifted in mode ``shift`` at 100 MHz with both clocks 
 - Clock gates stand on the table writes (one per macro) and on the point registers (48 per tile). All are behind the ``sdm_clock_gate`` wrapper around the kit's ``ICGx1_ASAP7_75t_L``, with ``scan_en`` on the test enable.
 - The kit's simulation model of the table macro has other ports than its LEF and Liberty (one clock, no mask, and writes that OR into the row). The ``sdm_table_ram`` wrapper therefore comes with a model of ours, models/fakeregfile_128x64.sv, written from the Liberty pins and used in every RTL and netlist run.
 
-Each of the 32 chains holds 1,140 flops of its tile chain and 154 or 155 of the top, 4,956 top flops and two lockup latches in all. One chain holds the ``axi_clk`` segment of 101 flops between the latches.
+Each of the 32 chains holds 1,140 flops of its tile chain and 153 to 155 of the top, 4,956 top flops and two lockup latches in all. One chain holds the ``axi_clk`` segment of 101 flops between the latches.
 
 Verification
 ------------
