@@ -2,18 +2,18 @@ name,figure,value
 sdm_slice,bench_dfb_latency_cycles,2
 sdm_slice,bench_latency_cycles,14
 sdm_slice,bench_symbols_per_cycle,2
-sdm_slice,cell_area_um2,8263
+sdm_slice,cell_area_um2,7807.85
 sdm_slice,core_area_um2,141490
 sdm_slice,die_area_um2,141490
 sdm_slice,excepted_endpoints,32
 sdm_slice,exceptions,3
-sdm_slice,hold_slack_ns,0.007136
+sdm_slice,hold_slack_ns,0.005466
 sdm_slice,period_ns,0.889
-sdm_slice,power_mw,228.609
-sdm_slice,setup_slack_ns,0.070223
+sdm_slice,power_mw,226.926
+sdm_slice,setup_slack_ns,0.070744
 sdm_slice,synth_cells,29748
 sdm_slice,timed_endpoints,40796
-sdm_slice,wire_length_um,1.56271e+06
+sdm_slice,wire_length_um,1.56815e+06
 sdm_tile,bench_dfb_latency_cycles,2
 sdm_tile,bench_latency_cycles,14
 sdm_tile,bench_symbols_per_cycle,2
