@@ -126,3 +126,53 @@ Each row is one run that decided something. Figures are at SS with 5% derates an
      - 4 gcell edges, routed clean
      - 0 markers
      - 65,387 cells
+   * - Top: sign-off run 6 (amended limits, clean clone)
+     - both
+     - 035e6f2 (top layout f80bb05)
+     - both levels rebuilt from RTL, whole sign-off, project checks, SIGNOFF PASS
+     - +70.2
+     - 0
+     - +7.1 at FF, 6,590 hold cells
+     - 4 gcell edges, routed clean
+     - 0 markers
+     - 65,387 cells
+   * - Top: clock distribution attempts
+     - top
+     - 5db066c (on run 5's placed database)
+     - clock tree and global route
+     - -34.1 to -216 (best attempt to worst)
+     - not recorded
+     - up to 7,258 hold cells
+     - not recorded
+     - not run
+     - not recorded
+   * - Top: flow timing against sign-off
+     - top
+     - d69ca96
+     - GDS, sign-off's slack, corners, electrical, clocks, routing and placement
+     - +70.7 (flow within 7.7 ps)
+     - 0
+     - +5.5 at FF, 3,835 hold cells
+     - 1 gcell edge, routed clean
+     - not run
+     - 65,699 cells
+   * - Tile: sign-off run 3 (release bars)
+     - tile
+     - 6c13bfb (tile layout 8b27d8c)
+     - GDS, whole sign-off with the release bars, SIGNOFF PASS
+     - +50.7
+     - 0
+     - +7.7 at FF
+     - 0
+     - 0
+     - 20,490 cells
+   * - Top: sign-off run 7 (release layout, record)
+     - top
+     - 0353588 (top layout d69ca96)
+     - GDS, whole sign-off with --record, project checks, SIGNOFF PASS
+     - +70.7
+     - 0
+     - +5.5 at FF, 3,835 hold cells
+     - 1 gcell edge, routed clean
+     - 0 markers
+     - 65,702 cells

@@ -1,7 +1,7 @@
 Top: clock distribution
 =======================
 
-The top's clock in sign-off run 5 is built by the tree builder from the ``core_clk`` entry on the west edge, in the row channel, with the macros' read clocks joined to its nearest leaves and ``axi_clk`` delayed at its root until its registers' mean arrival meets that of ``core_clk``. We measured that tree and tried four kinds of designed change from run 5's placed database. None beat it on hold cells, insertion and skew with timing met, so run 5's tree is kept and signed off (runs/slice_first_signoff.rst, run 6).
+The top's clock in sign-off run 5 is built by the tree builder from the ``core_clk`` entry on the west edge, in the row channel, with the macros' read clocks joined to its nearest leaves and ``axi_clk`` delayed at its root until its registers' mean arrival meets that of ``core_clk``. We measured that tree and tried four kinds of designed change from run 5's placed database. None beat it on hold cells, insertion and skew with timing met, so the tree builder's tree from the west entry is kept. What did cut the hold cells was repair on sign-off's timing (runs/slice_timing.rst): the release layout, built with it, has the same tree structure and is signed off in run 7 (runs/slice_first_signoff.rst).
 
 All figures below are from the flow's own timer (``make slice-measure``, flow/sdm_slice/measure_clock.tcl) on the database named, with the flow's parasitics: extracted ones for the routed top, placement estimates at the tree step. Insertion is the mean of the early and late arrival of the rising edge at a clock pin, in ps.
 
@@ -83,6 +83,53 @@ Attempts
      - leaf changes along the chains down from 2,713 to between 1,571 and 2,273, and 353 fewer hold cells at the tree step in the first way; but in every way setup before repair at the tree step fell from -46.6 ps (203 ends) to about -216 ps (367 to 851 ends), repair then resized 25,000 to 68,000 cells, and 38.6 to 45.8% of the top's cells came out SLVT
      - no
 
+Before and after
+----------------
+
+Run 6 signs off run 5's layout, and run 7 the release layout, whose repair and final step work on sign-off's timing (runs/slice_timing.rst). The tree is built the same way in both. Insertion is from ``make slice-measure`` on the routed database with its extracted parasitics, skew from the project's flat timing of both levels, power from sign-off's power check (the clock buffers' and hold cells' rows of its instance list, at TT on the workload), and slack from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 6 (run 5's layout)
+     - Run 7 (release)
+   * - Insertion at the top's registers, SS least / mean / most (ps)
+     - 434.4 / 456.1 / 485.7
+     - 434.6 / 451.0 / 479.4
+   * - The same at FF (ps)
+     - 261.7 / 275.5 / 294.2
+     - 259.0 / 271.3 / 288.2
+   * - Tile clock pins, SS least / mean / most (ps)
+     - 298.1 / 307.3 / 318.9
+     - 296.1 / 305.4 / 315.2
+   * - ``axi_clk`` registers, SS mean (ps)
+     - 472.8
+     - 467.9
+   * - Skew at the tile boundary, SS / FF (ps, flat timing)
+     - 51.5 / 30.7
+     - 47.6 / 26.7
+   * - Skew over all registers of both levels, SS / FF (ps, flat timing)
+     - 58.1 / 37.1
+     - 52.5 / 31.7
+   * - Hold cells
+     - 6,590
+     - 3,835
+   * - Clock buffers
+     - 434
+     - 434
+   * - Clock buffer power at TT (mW)
+     - 4.61
+     - 4.59
+   * - Hold cell power at TT (mW)
+     - 1.74
+     - 1.23
+   * - Worst setup at SS, hold at FF (ps, sign-off)
+     - +70.2, +7.1
+     - +70.7, +5.5
+
+The release layout's 3,835 hold cells sit 2,279 on the pass-through (2,020 between ``dfb_in`` and stage A, 258 between stage B and ``dfb_out``), 515 on shift paths, 88 on the table bus, 97 in the register port, 593 before the stage 9 registers and the rest on other port paths. Of the 2,810 shift paths across leaf nets, 485 carry hold cells.
+
 Causes
 ------
 
@@ -99,4 +146,4 @@ Not checked
 -----------
 
 - None of the attempts went through sign-off; their figures are the flow's own, at the stage named.
-- Clock power was not read apart from the total; sign-off's power check reports the slice at 228.6 mW in run 5.
+- Clock power is the clock buffers' own, as sign-off's power check lists it by instance; the register clock pins and clock gates are counted with their cells.

@@ -36,6 +36,16 @@ Each run is ``signoff run -j 8 signoff/sdm_slice.toml`` on the routed top with t
      - SIGNOFF OPEN, 28 passed, sdc open
      - none
      - 69
+   * - 6
+     - f80bb05 (amended limits, clean clone of 035e6f2)
+     - SIGNOFF PASS, 29 passed
+     - none
+     - 59
+   * - 7
+     - d69ca96 (the release layout, with --record)
+     - SIGNOFF PASS, 29 passed
+     - none
+     - 148, beside the project's checks
 
 Run 1
 -----
@@ -138,3 +148,42 @@ The project's checks on the same layout (``make slice-checks`` and ``make slice-
 - flat timing over both levels' netlists and parasitics: setup +43.3 ps at SS (inside a tile), hold +7.2 ps at FF; every driver annotated but one unconnected full-adder carry. Skew 58.1 ps at SS and 37.1 ps at FF over the 41,343 core_clk registers of both levels; at the tile boundary 51.5 ps and 30.7 ps, so the design aim of 30 ps is missed at both corners (the limit is 100 ps).
 - the bench on the routed top's netlist with the routed tiles' netlists (the simulator, four states, no delays): 2.000 symbols a cycle across a page swap, latency 14 cycles, pass-through latency 2 cycles.
 - scan shift through all 32 chains (1,293 to 1,295 flops each); Vt mix 27.0% SLVT among the top's own cells and 11.6% over the slice's 393,227 cells; channels 11.772 um and 11.880 um, spines 45.090 um and 50.220 um; the four-state reset check on the RTL and on the synthesized netlist (its inputs unchanged since its run of the same day); the drop run's source points against their generator. Each bad input failed its check.
+
+Run 6
+-----
+
+Run 6 is run 5's layout on the amended limits, which give ``axi_rst_n`` its own 445 ps input budget and both outlines as goals (commit efab4c5). It is the top's run in ``make signoff`` from a clean clone of 035e6f2, which rebuilt both levels from the RTL to the same layouts as runs 5 and 2 of the tile, then ran both sign-offs and every project check. The verdicts::
+
+    SIGNOFF PASS sdm_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sdm_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The record check passed 17 of 17 items at both levels, so the figures of run 5 were reproduced from the committed files. Lock reads N/A because the clone stood outside the project's folder, where the locked files are not found; ``signoff lock`` passed in the project's folder on the same configuration. The project's checks passed and gave run 5's figures again (skew 58.1 ps at SS over both levels, 51.5 ps at the tile boundary). The whole ``make signoff`` took 2 hours 16 minutes on 8 threads. The verdict lines are in runs/signoff/sdm_slice_run6.txt and sdm_tile_run2.txt.
+
+Run 6 is the fallback that the clock and timing work had to beat (runs/slice_clock.rst, runs/slice_timing.rst).
+
+Run 7
+-----
+
+Run 7 is the first whole run on the release layout, built by the flow of d69ca96, whose repair and final step time the layout as sign-off does (runs/slice_timing.rst). It ran in the project's folder with ``--record`` (commit 0353588, 8 threads), beside the project's checks and the views' checks, which made it take 2 hours 28 minutes. The lock check compared the locked files there. The tile's run just before it on its unchanged layout, with the release bars, is the tile's run 3. The verdicts::
+
+    SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sdm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Record reads N/A because the run wrote its figures to runs/signoff.csv (commit cf5cbea). Against run 5's layout the cell area fell by 5.5% and power by 0.7%, so the old figures would have failed the record check.
+
+- slack: setup +70.7 ps at SS (a gain register to a quantizer bin register), hold +5.5 ps at FF (a shift path in spine B), in both modes at every corner; output setup +194.6 ps at SS (``axi_rst_n`` to ``axi_wready``), output hold +40.4 ps at FF; shift-mode setup +1,752 ps at SS. 40,796 endpoints timed, 32 of them under the three exceptions.
+- ir: 1.73% on VDD (12.1 mV, in the vertical spine) and 1.57% on VSS (11.0 mV, at tile 15) against 2%.
+- power: 226.9 mW on the workload at TT, 183.6 mW of it in the tiles and the table macros (estimates for the macros); the clock buffers take 4.59 mW and the hold cells 1.23 mW (sign-off's instance list).
+- size: 29,748 cells synthesized, 65,702 placed, 3,835 of them hold cells; cell area 7,808 um2 and 64.0% utilization outside the macros.
+- drc: no marker beyond the rules that stock blocks break, on 288 of the 1,440 windows; lvs, grid, routing (0 router markers), crossings, equivalence and the function checks pass as in run 6.
+
+The project's checks on the same layout (``make slice-checks`` and ``make slice-checks-bad``, commit 0353588):
+
+- flat timing over both levels' netlists and parasitics: setup +43.3 ps at SS (inside a tile), hold +2.0 ps at FF (``dfb_in`` to stage A), every driver annotated. Skew 52.5 ps at SS and 31.7 ps at FF over the 41,343 ``core_clk`` registers of both levels; at the tile boundary 47.6 ps at SS, where the 30 ps aim is missed, and 26.7 ps at FF, where it is met.
+- the bench on the routed top's netlist with the routed tiles' netlists: 2.000 symbols a cycle across a page swap, latency 14 cycles, pass-through latency 2 cycles.
+- scan shift through all 32 chains (1,293 to 1,295 flops each); Vt mix 6.8% SLVT among the top's 65,702 cells and 8.3% over the slice's 393,542; channels 11.772 um and 11.880 um; the four-state reset check on the RTL and the synthesized netlist; the exhaustive quantizer run on the routed netlist; the drop run's source points against their generator. Each bad input failed its check.
+
+The verdict lines are in runs/signoff/sdm_slice_run7.txt and sdm_tile_run3.txt.
+
+A clean clone of commit 0353588, outside the project's folder, then rebuilt both levels from the RTL (``make slice-gds``, 8 threads, 10 minutes 43 seconds) to the same ``final.def``, ``final.v`` and ``final.spef`` of both levels as the runs read, compared by checksum. A whole ``make signoff`` in a clean clone, which run 6 did for run 5's layout, was not repeated on the release layout: at about two and a half hours on this machine it did not fit beside the release run.
+
