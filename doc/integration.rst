@@ -3,35 +3,65 @@ Turquoise-SDM slice integration notes
 
 The slice ``sdm_slice`` is a hard block, and the chip carries 60 of them for one line. It takes samples from the carrier recovery on its west edge, hands LLRs to the FEC decoder on its east edge, passes the neighbouring equalizer slice's decision-feedback bus from north to south, and is configured over an AXI4-Lite port on its north edge. The ports, registers and access timing are specified in doc/interface.rst.
 
-No layout has been built yet. Sizes below are the planned values, and we mark each figure that only a run can give as still to be measured.
+Both levels are routed and signed off. The figures below come from the release layouts (runs/index.rst, release 1.0), and each names the run that made it. Anything not measured is said so.
 
 
 Outline and pins
 ----------------
 
-The block is a rectangle of about 444 x 318 um (ratio 1.40), a first estimate that the first synthesis and placement will confirm. The outline is fixed at RTL freeze, and from then on the block's LEF is the reference for size and pin positions.
+The block is a rectangle of 444.852 x 318.060 um (ratio 1.40), fixed at RTL freeze. The pin positions below are read from its LEF (``make views``, build/views/sdm_slice/sdm_slice.lef), which the views check compares with the routed DEF and the GDS. Distances are from the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 50 40
+   :widths: 22 8 10 22 38
 
-   * - Edge
-     - Ports
+   * - Ports
+     - Bits
+     - Layer
+     - Edge and span (um)
      - Neighbour
-   * - West
-     - ``in_valid``, ``in_data`` (at spine A), ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``in_valid``, ``in_data``
+     - 65
+     - M4
+     - west, y 230.7 to 252.3 (spine A)
      - carrier recovery, abutting
-   * - East
-     - ``out_valid``, ``out_llr`` (at spine B)
+   * - ``core_clk``, ``axi_clk``
+     - 2
+     - M4
+     - west, y 157.1 and 161.0 (row channel)
+     - chip clock tree
+   * - ``core_rst_n``, ``axi_rst_n``
+     - 2
+     - M4
+     - west, y 259.1 and 261.0
+     - chip reset controller
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 65
+     - M4
+     - west, y 65.8 to 87.3 (spine B)
+     - chip test controller
+   * - ``out_valid``, ``out_llr``
+     - 97
+     - M4
+     - east, y 62.7 to 90.3 (spine B)
      - FEC decoder, one channel away
-   * - North
-     - ``dfb_in`` over the full width, ``axi_*`` at the north end of the vertical spine
-     - equalizer slice and the register bus
-   * - South
-     - ``dfb_out`` over the full width
-     - the next stage of the decision-feedback bus
+   * - ``axi_*`` except the clock and reset
+     - 111
+     - M5
+     - north, x 200.9 to 243.9 (vertical spine)
+     - register bus
+   * - ``dfb_in``
+     - 512
+     - M7
+     - north, x 4.4 to 440.5
+     - equalizer slice
+   * - ``dfb_out``
+     - 512
+     - M7
+     - south, x 4.4 to 440.5, bit b at the same x as ``dfb_in[b]``
+     - next stage of the decision-feedback bus
 
-The block routes signals up to M7 and carries its power mesh on M8 and M9, so the chip routes no signals over it.
+The block routes signals up to M7 and carries its power mesh on M8 and M9, so the chip routes no signals over it. Its supply pins are the M8 and M9 straps (see Power).
 
 
 Clocks
@@ -58,7 +88,26 @@ Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes.
 
 ``axi_clk`` must come from the ``core_clk`` divider, and the two branches must be balanced to the block's clock pins. Inside the block the two clocks are timed together, and each path between them is a single core period with no synchronizer. An offset between the two pins therefore comes straight off those paths, and the block assumes none beyond the uncertainty above. In ``shift`` both pins run at 10 ns, so the chip's clock generation must drive ``axi_clk`` at the scan clock's rate in that mode.
 
-Port budgets count from the mean clock arrival at the block's registers. The insertion delay of each clock is in the block's Liberty and is still to be measured.
+Port budgets count from the mean clock arrival at the block's registers. The block's own trees, measured on the release layout with its extracted parasitics (``make slice-measure``, the flow's timing, which agrees with sign-off within 8 ps on the worst paths), give these insertion delays from the clock pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sinks
+     - SS least / mean / most (ps)
+     - FF least / mean / most (ps)
+   * - ``core_clk``, the top's 4,855 registers
+     - 434.6 / 451.0 / 479.4
+     - 259.0 / 271.3 / 288.2
+   * - ``core_clk``, the 16 tiles' registers (clock pin and the tile's own tree)
+     - 434.9 / 444.5 / 455.9
+     - 264.5 / 269.7 / 276.8
+   * - ``axi_clk``, 101 registers
+     - 463.6 / 467.9 / 471.9
+     - 278.3 / 280.2 / 283.9
+
+The two trees are balanced inside the block to within 17 ps of mean at SS, so the chip's tree must bring ``core_clk`` and ``axi_clk`` to the block's pins with the same skew it would allow between two registers of one clock, and the chip balances its own registers against the block at about 451 ps (SS) and 271 ps (FF) after the pins. The hand-off Liberty carries these trees in its arcs, and each stand-alone SDC gives the reference register whose arrival the budgets count from.
 
 
 Resets
@@ -68,7 +117,7 @@ Both resets are synchronous and active low, ``core_rst_n`` to ``core_clk`` and `
 
 - Each reset may be asserted alone. The other domain carries on, as doc/interface.rst describes.
 - Both are needed after power-up. The core reset sets the page, gains, shifts and the valid pipeline, and the AXI reset sets the slave to idle.
-- ``axi_rst_n`` gates ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` without a register. The chip's timing must include these paths from pin to pin, 445 ps in and 890 ps out within one ``axi_clk`` cycle.
+- ``axi_rst_n`` gates ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` without a register. The chip's timing must include these paths from pin to pin, 445 ps in and 890 ps out within one ``axi_clk`` cycle. The locked limits give ``axi_rst_n`` this 445 ps budget in an entry of its own.
 
 
 Port budgets
@@ -135,7 +184,7 @@ We sign off the block against these budgets. Each is the delay outside the block
      - 4 ns
      - BUFx2_ASAP7_75t_R, 4 fF
 
-The sign-off limits of the top give ``axi_rst_n`` 890 ps, because the entry for ``axi_*`` covers it. The constraints use 445 ps, which the combinational gating needs (doc/interface.rst, section AXI reset), and the difference stays open until the limits are corrected.
+Sign-off times these budgets in both modes at every corner, and so does the block's stand-alone SDC (``make views``).
 
 
 Pass-through bus
@@ -153,42 +202,59 @@ Power
 - The block's M9 straps are 1.6 um wide and run the full height, VSS centred at 2.0 um plus multiples of 5.4 um from the block's left edge and VDD 2.7 um to the right of each VSS strap; the chip's bumps land on them.
 - Each table macro counts 2.5 mW (20 mW for eight), to which the drop run adds the macro's Liberty power. The rest of the block's power comes from the workload run on the netlist, with each tile's current drawn at its M6 pins.
 
+Power and static drop at TT, on the bench's sustained workload at 1.125 GHz (two symbols a cycle), from sign-off's power and drop checks (the tile's run 3 and the top's run 7):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Level
+     - Power
+     - Static drop (limit)
+   * - ``sdm_tile``, each
+     - 8.61 mW
+     - 0.45% from its M6 pins (1%)
+   * - ``sdm_slice``, in all
+     - 226.9 mW
+     - 1.73% on VDD (12.1 mV) and 1.57% on VSS (11.0 mV) from the assumed bump sites (2%)
+
+The slice's figure holds the 16 tiles at 8.61 mW each and the eight macros at their Liberty power and 2.5 mW each, so it is an estimate. The top's 434 clock buffers take 4.59 mW of it and its 3,835 hold cells 1.23 mW. Activity comes from a simulation without cell delays, so glitch power is not counted. Leakage at TT is 30.5 uW for a tile and 1.623 mW for the slice (hand-off Liberty).
+
 
 Hand-off views
 --------------
 
-The top-level Makefile builds each view into the build folder. None has been built yet.
+``make views`` builds the views of both levels from the routed layouts into build/views/LEVEL, and ``make views-check`` reads each back as its user will. doc/release.rst describes each view, how it was checked and what was not.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 18 41 41
 
    * - View
      - ``sdm_tile``
      - ``sdm_slice``
    * - GDS
-     - tile layout
-     - top layout with the 16 tiles merged
+     - the tile's layout
+     - the top's layout with the 16 tiles merged; the table macro is an empty cell
    * - LEF
      - abstract, supply pins on M6
-     - abstract, supply pins on the M8 and M9 mesh
+     - abstract, supply pins on M8 and M9
    * - Liberty
-     - one file per corner (SS, TT, FF)
-     - one file per corner (SS, TT, FF)
+     - ``func`` and ``shift`` at SS, TT and FF, with leakage and clock-pin energy
+     - the same, timed with the tile's hand-off Liberty
    * - Netlist
-     - routed, with scan chains
-     - routed, with the tiles as instances
+     - routed, with its two scan chains
+     - routed, with the tiles as instances and the 32 chains
    * - SPEF
-     - extracted parasitics
-     - extracted parasitics of the top
+     - one per corner of sign-off
+     - one per corner, the top's nets (each tile takes its own file)
    * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
-   * - Reports
-     - sign-off reports of the tile
-     - sign-off reports of the top
+     - ``func`` and ``shift``, standing alone
+     - ``func`` and ``shift``, standing alone
 
-The kit provides the table macro (``fakeregfile_128x64``) as an abstract with a typical-only Liberty and no layout. It is an empty cell in the top's GDS, and timing figures through it are estimates. The chip must use the same macro views.
+The kit provides the table macro (``fakeregfile_128x64``) as an abstract with a typical-only Liberty and no layout. It is an empty cell in the top's GDS, sign-off derates its views by 10%, and every figure that crosses or counts it is an estimate. The chip must use the same macro views.
+
+The Liberty arcs already hold the 5% derates of the constraints, so a chip-level run must not derate the block's cells again. The kit's clock gates pass no edge in the timer while their enable or test enable is held at 1, so a run of the ``shift`` mode needs the kit's sequential libraries without that condition, as ``make views`` writes them (build/views/work/libs).
 
 
 Scan
@@ -196,12 +262,11 @@ Scan
 
 The block has full scan with two modes. In ``func``, ``scan_en`` is low. In ``shift``, ``scan_en`` is high and both clocks run at 10 ns with 4 ns budgets on all ports.
 
-- There are 32 chains, from ``scan_in[i]`` to ``scan_out[i]``. Each runs through one of the 32 tile chains (two per tile) and then a segment of top registers that ends beside its ``scan_out`` pin.
-- The ``axi_clk`` registers take a segment of their own behind a lockup latch.
-- The clock gates have ``scan_en`` on their test enables, so all gated clocks run during shift.
+- There are 32 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,293 to 1,295 flops each. Chain i runs through chain i mod 2 of tile i/2 (1,140 flops) and then through 153 to 155 of the top's flops, ending beside its ``scan_out`` pin. The order of each chain is in build/sdm_slice/reports/5_place_chains.tsv.
+- The scan flops have only an inverted output, so a chain inverts its data at every flop; the project's scan check shifts 256 bits through each chain of the routed netlist and gets them back bit for bit.
+- The 101 ``axi_clk`` registers form a segment of one chain, behind a lockup latch on ``core_clk`` and before one on ``axi_clk``, each open while its clock is low.
+- ``scan_en`` reaches the 4,964 scan inputs of the top's flops and the tiles' own ``scan_en`` pins through its input buffer and the buffers that repair put on its net, and the clock gates have it on their test enables, so every gated clock runs during shift.
 - The table macros are not on the chains.
-
-Chain lengths, order and polarity come with the netlist and are still to be measured.
 
 
 Firmware
@@ -212,11 +277,11 @@ Firmware updates a channel estimate by writing the idle page (rows, gains, shift
 At the port's best pace of three ``axi_clk`` cycles per write, a full page (1,024 row halves, four gains and one shift) and the swap take 1,030 writes, about 5.5 us. A full point map takes 256 writes at four cycles each, about 1.8 us. Both times are derived from the access timing and have not been measured.
 
 
-Still to be measured
---------------------
+Not measured
+------------
 
-- Die outline and pin positions (LEF at RTL freeze).
-- Clock insertion delay of ``core_clk`` and ``axi_clk``, and skew at the tile boundary.
-- Power and static drop of both levels.
-- Scan chain lengths.
-- Timing through the table macros, which stays an estimate because the macro has a typical-only view.
+- Timing through the table macros stays an estimate, because the macro has a typical-only view.
+- Crosstalk: sign-off models none, and the flow's repair no longer counts the layout tool's term for it (runs/slice_timing.rst).
+- The static drop with the chip's own bump map, and the drop outside the block up to the bumps.
+- The hand-off views have not been read by a chip-level flow.
+- The firmware update times above are derived from the access timing, not measured.
