@@ -1,0 +1,154 @@
+Turquoise-SDM release notes
+===========================
+
+Release 1.0 of the slice is commit cf5cbea, and later commits change only documents. It is handed to chip integration as two hard levels, the tile ``sdm_tile`` (placed 16 times) and the top ``sdm_slice``. The top is routed by the flow as changed in commit d69ca96 and the tile by the flow as in commit 8b27d8c. Both levels pass whole sign-off runs on these layouts, the tile's run 3 with the release bars and the top's run 7, whose figures are the record in runs/signoff.csv:
+
+    SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sdm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every project check passed on the same layouts (runs/slice_first_signoff.rst, run 7). ``make views`` builds the hand-off views of both levels into ``build/views/LEVEL``, ``make views-check`` reads them back, and ``make views-check-bad`` shows each read-back check failing on its bad input. Each layout session and check of the views runs on four threads. Every figure that crosses or counts a table macro rests on the kit's typical-only Liberty and is an estimate.
+
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - View
+     - Files
+     - Made from
+   * - GDS
+     - ``LEVEL.gds``
+     - A copy of the routed level's ``final.gds``. The top's holds the 16 tile instances with the tile's layout merged (cell ``sdm_tile``). The table macro has no layout in the kit and stays an empty cell, as it is in sign-off.
+   * - LEF
+     - ``LEVEL.lef``
+     - The tile's is a copy of the abstract that the top was built and signed off with. The top's is written from its routed DEF. Both block every metal layer over the whole die and carry an ORIGIN line. Supply pins are on M6 (tile) and on M8 and M9 (top).
+   * - Liberty
+     - ``LEVEL_MODE_CORNER.lib``
+     - One cell for each mode (``func``, ``shift``) and corner (SS, TT, FF), each written in a session of its own from the routed DEF, the level's SPEF of that corner and its stand-alone constraints without the port drivers. The top is written with the tile's hand-off Liberty of the same mode and corner. Leakage and clock-pin energy are added afterwards (see below).
+   * - Netlist
+     - ``LEVEL.v``
+     - A copy of the routed level's ``final.v``, with its scan chains and without taps and fill. The top instantiates ``sdm_tile`` 16 times, and the tile's netlist is the module.
+   * - SPEF
+     - ``LEVEL_CORNER.spef``
+     - One extraction of the routed database with the platform's rules and the database's via resistances, written once for each corner. The kit has one set of rules for all corners, so the three files hold the same extraction, as in sign-off. The top's file covers the top's nets, and each tile instance takes the tile's file (``read_spef -path``).
+   * - SDC
+     - ``LEVEL_MODE.sdc``
+     - Written by ``flow/common/handoff_sdc.tcl`` from the project's constraints of that mode. The files source nothing and read no variable, and every port budget is a number against its clock.
+
+The generated files are built and never committed. The two levels' sign-off reports go with the views: ``build/signoff/sdm_tile`` and ``build/signoff/sdm_slice`` of the sign-off runs, whose verdict lines are in runs/signoff/ (sdm_tile_run3.txt, sdm_slice_run7.txt).
+
+
+Using the views
+---------------
+
+- Port budgets count from each clock's mean arrival at the level's registers, as in sign-off. The stand-alone SDC gives them with ``-reference_pin`` on the register clock pin nearest that mean at all three corners, and its head lists the mean arrival at each corner. Sign-off picks its register at one corner at a time, so its port slack can differ from a run on the hand-off SDC by about a picosecond (0.8 ps of hold on the tile at SS).
+- The Liberty arcs hold the level's clock tree and the 5% derates of the constraints. A chip-level run must not derate the cells again: derated a second time, the top's output paths read about 30 ps worse at SS than flat timing allows for. With the Liberty alone the clocks reach the pins with no delay, so a budget taken from the SDC must be moved by the mean arrival of its clock to mean the same.
+- The top's ``func`` SDC cuts the paths from ``scan_in`` (a written exception, with its proof in the file), so the tiles' 32 ``scan_in`` pins are unconstrained in that mode.
+- The kit's clock gate cells pass no rising edge in the timer while their enable or test enable is held at 1, which leaves the point registers untimed in ``shift``. Every hand-off session reads copies of the kit's sequential libraries without that condition (``build/views/work/libs``), and a chip-level run of the ``shift`` mode needs the same.
+- The SDC names the kit's RVT buffer (``BUFx2_ASAP7_75t_R``) as the top's port driver, so its library must be loaded beside the LVT and SLVT ones.
+
+Power in the Liberty rests on these assumptions:
+
+- Leakage is the level's at the corner, with every tile and macro counted by its own Liberty.
+- Internal power is given only on the clock pins, as the energy of one clock cycle with every data input still (the tree, the register clock pins and the open clock gates), split evenly over the rising and falling edge. Each clock's share is what the level loses when that clock alone is slowed a millionfold.
+- Data switching is not modelled, and the 2.5 mW that the drop run adds for each table macro is not in the files.
+
+
+Read-back checks
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Check
+     - What it compares
+     - Bad input
+   * - ``views-check-pins`` (``scripts/check_view_pins.py``)
+     - Each level's LEF against its routed DEF and the hand-off GDS: size, blocked layers, pin names and directions, and every pin shape by layer. LEF and DEF give microns to the nanometre and GDS to a quarter of it, so matching pins agree within half a nanometre, and any larger difference fails.
+     - ``tests/cases/moved_lef_pin.tcl``: one tile pin moved by a track and another on the wrong layer.
+   * - ``views-check-sessions`` (``scripts/check_view_session.tcl``)
+     - Each level and mode at SS in OpenSTA: the hand-off netlist, SPEF and SDC load with every driven net annotated, every constraint matching an object and ``check_setup`` clean. The constraints as the timer holds them (``write_sdc``) must equal those of the project's files read as sign-off reads them, reference registers aside.
+     - ``tests/cases/broken_tile_views.tcl``: the tile's SDC with ``cfg_we`` misnamed and its SPEF without one net. All four faults must be found.
+   * - ``views-check-liberty`` (``scripts/check_view_liberty.tcl``)
+     - The top's ``func`` Liberty at SS and FF against flat timing of both levels' hand-off netlists and SPEF with the project's constraints, on the worst register path and the worst port-to-port path of every port bus, setup and hold.
+     - ``tests/cases/short_input_setup.tcl``: the SS Liberty with the setup of ``in_data`` 40 ps shorter.
+
+The Liberty check moves the model's slack by the flat run's reference arrival at each port end, late on the launching side of setup and the capturing side of hold, early otherwise. What remains is allowed within these bounds:
+
+- Flat timing may read better by the clock pessimism that it gives back on the tree that a port's register shares with the reference register. That is at most the reference register's spread of late over early arrival, 57.4 ps (``axi_clk``) and 58.9 ps (``core_clk``) at SS, 33.4 and 34.8 ps at FF. Paths from ``axi_rst_n`` to the ready and valid outputs start and end on the same reference, so they read close to the full spread better in flat timing.
+- Flat timing may read worse by what the Liberty writer and OpenSTA differ in delay calculation. On the tile's worst path (830 ps of arrival) they gave 36.1 and 43.3 ps of slack from the same netlist and parasitics, under 1% of the path, so 1% of the clock period is allowed (8.9 ps for ``core_clk``, 17.8 ps for ``axi_clk``).
+- Both sides get another 0.5 ps for the two decimals of the written tables.
+
+
+What was run
+------------
+
+The views and their checks were run in the project's folder on the release layouts (the same ``final.def`` of both levels as run 7, compared by checksum), with the committed scripts of commit 0353588.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - ``make views``, from an empty ``build/views``
+     - all 28 files in 2 min 54 s
+   * - ``views-check-pins``
+     - both levels pass: 762 and 1,367 signal pins, supply pins on M6 and on M8 and M9
+   * - ``views-check-sessions``
+     - all four sessions pass, each holding exactly the project's constraints (2,291 for the tile, 4,145 and 4,112 for the top)
+   * - ``views-check-liberty``
+     - SS and FF pass over 64 bus paths, flat minus model from -4.2 to +55.9 ps at SS and from -3.1 to +27.9 ps at FF. Each flat run takes about 7 minutes and 7.7 GB.
+   * - ``make views-check``, all of the above
+     - 38 min 18 s, beside a sign-off run of the top
+   * - ``make views-check-bad``
+     - each check fails on its bad input with the expected lines, 47 s
+
+.. list-table:: Release figures
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - ``sdm_tile``
+     - ``sdm_slice``
+   * - Sign-off verdict
+     - SIGNOFF PASS, 28 passed (run 3, release bars)
+     - SIGNOFF PASS, 29 passed (run 7)
+   * - Setup slack at SS, hold slack at FF (sign-off)
+     - +50.7 ps, +7.7 ps
+     - +70.7 ps, +5.5 ps
+   * - Power on the workload at TT (sign-off)
+     - 8.61 mW
+     - 226.9 mW (estimate)
+   * - Leakage at TT (Liberty)
+     - 30.5 uW
+     - 1.623 mW (estimate)
+   * - Clock-pin energy of ``core_clk`` at TT (Liberty)
+     - 1,673 fJ an edge, 3.8 mW at 1.125 GHz
+     - 42,323 fJ an edge, 95.2 mW at 1.125 GHz (estimate)
+   * - Liberty against flat timing at SS and FF, flat minus model
+     - not compared
+     - -4.2 to +55.9 ps (SS), -3.1 to +27.9 ps (FF)
+
+Not run or not checked
+----------------------
+
+- The tile's Liberty is not compared with its own timing, and neither level's ``shift`` or TT Liberty with flat timing.
+- The SPEF files are read back at SS only, and the hand-off SDC is compared with the project's at SS only.
+- ``make signoff`` was not run in a clean clone on the release layouts. A clean clone of commit 0353588 rebuilt both levels to the same final DEF, netlist and SPEF files as the sign-off runs read (checksums), and run 6 had reproduced run 5's layout and figures that way.
+- The views have not been read by a chip-level flow. The GDS copies are byte for byte the files that the levels' sign-off runs read, and are not checked again by DRC or LVS here.
+- The abstracts carry no antenna data, since the kit has no antenna rules.
+- The netlists are not simulated as views. They are the files that the project's own checks (``scripts/checks.mk``) simulate.
+
+Open items and estimates
+------------------------
+
+- The 30 ps skew aim at the tile boundary is missed at SS: 47.6 ps in run 7's flat timing (26.7 ps at FF meets it). The limit of 100 ps is met (runs/slice_clock.rst).
+- The static drop rests on the block's own assumption of the chip's bump sites. The chip must repeat the top's drop run with its own map (doc/integration.rst, Power).
+- Neither sign-off nor the flow's final timing models crosstalk.
+- Three mutants of the top survive sign-off's benches and are shown to change no output (review row C3). The tile's one survivor is killed by the tile's own bench, which sign-off does not count at a release.
+- The table macro has a typical-only Liberty and no layout in the kit. Timing through it, its power and the drop it causes are estimates, and the top's GDS holds an empty cell in its place.
