@@ -6,7 +6,11 @@ Release 1.0 of the slice is commit cf5cbea, and later commits change only docume
     SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS sdm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every project check passed on the same layouts (runs/slice_first_signoff.rst, run 7). ``make views`` builds the hand-off views of both levels into ``build/views/LEVEL``, ``make views-check`` reads them back, and ``make views-check-bad`` shows each read-back check failing on its bad input. Each layout session and check of the views runs on four threads. Every figure that crosses or counts a table macro rests on the kit's typical-only Liberty and is an estimate.
+The top's run 8 with the release bars on the same layout passes, and its record check finds run 7's figures (17 of 17 items)::
+
+    SIGNOFF PASS sdm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every project check passed on the same layouts (runs/slice_first_signoff.rst, runs 7 and 8). ``make views`` builds the hand-off views of both levels into ``build/views/LEVEL``, ``make views-check`` reads them back, and ``make views-check-bad`` shows each read-back check failing on its bad input. Each layout session and check of the views runs on four threads. Every figure that crosses or counts a table macro rests on the kit's typical-only Liberty and is an estimate.
 
 
 Views
@@ -38,7 +42,7 @@ Views
      - ``LEVEL_MODE.sdc``
      - Written by ``flow/common/handoff_sdc.tcl`` from the project's constraints of that mode. The files source nothing and read no variable, and every port budget is a number against its clock.
 
-The generated files are built and never committed. The two levels' sign-off reports go with the views: ``build/signoff/sdm_tile`` and ``build/signoff/sdm_slice`` of the sign-off runs, whose verdict lines are in runs/signoff/ (sdm_tile_run3.txt, sdm_slice_run7.txt).
+The generated files are built and never committed. The two levels' sign-off reports go with the views: ``build/signoff/sdm_tile`` and ``build/signoff/sdm_slice`` of the sign-off runs, whose verdict lines are in runs/signoff/ (sdm_tile_run3.txt, sdm_slice_run7.txt, sdm_slice_run8.txt).
 
 
 Using the views
@@ -117,7 +121,7 @@ The views and their checks were run in the project's folder on the release layou
      - ``sdm_slice``
    * - Sign-off verdict
      - SIGNOFF PASS, 28 passed (run 3, release bars)
-     - SIGNOFF PASS, 29 passed (run 7)
+     - SIGNOFF PASS, 30 passed (run 8, release bars)
    * - Setup slack at SS, hold slack at FF (sign-off)
      - +50.7 ps, +7.7 ps
      - +70.7 ps, +5.5 ps

@@ -176,3 +176,13 @@ Each row is one run that decided something. Figures are at SS with 5% derates an
      - 1 gcell edge, routed clean
      - 0 markers
      - 65,702 cells
+   * - Top: sign-off run 8 (release 1.0)
+     - top
+     - cf5cbea (top layout d69ca96)
+     - GDS, whole sign-off with the release bars, SIGNOFF PASS
+     - +70.7
+     - 0
+     - +5.5 at FF, 3,835 hold cells
+     - 1 gcell edge, routed clean
+     - 0 markers
+     - 65,702 cells

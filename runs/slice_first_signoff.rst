@@ -46,6 +46,11 @@ Each run is ``signoff run -j 8 signoff/sdm_slice.toml`` on the routed top with t
      - SIGNOFF PASS, 29 passed
      - none
      - 148, beside the project's checks
+   * - 8 (release)
+     - d69ca96 (the release layout, with --release)
+     - SIGNOFF PASS, 30 passed
+     - none
+     - 116
 
 Run 1
 -----
@@ -187,3 +192,12 @@ The verdict lines are in runs/signoff/sdm_slice_run7.txt and sdm_tile_run3.txt.
 
 A clean clone of commit 0353588, outside the project's folder, then rebuilt both levels from the RTL (``make slice-gds``, 8 threads, 10 minutes 43 seconds) to the same ``final.def``, ``final.v`` and ``final.spef`` of both levels as the runs read, compared by checksum. A whole ``make signoff`` in a clean clone, which run 6 did for run 5's layout, was not repeated on the release layout: at about two and a half hours on this machine it did not fit beside the release run.
 
+
+Run 8 (release 1.0)
+-------------------
+
+Run 8 is ``make slice-signoff SIGNOFF_FLAGS=--release`` in the project's folder at commit cf5cbea, on the same layout as run 7, with nothing else running on the machine. It took 1 hour 56 minutes. Every check passed, and the record check found the figures that run 7 wrote (17 of 17 items)::
+
+    SIGNOFF PASS sdm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal run 7's. The verdict lines are in runs/signoff/sdm_slice_run8.txt.

@@ -17,12 +17,16 @@ Status
     SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS sdm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The top's run 8 with the release bars on the same layout, in the project's folder at commit cf5cbea (1 hour 56 minutes), passes with the record check finding run 7's figures (17 of 17):
+
+    SIGNOFF PASS sdm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Every project check passed on the same layouts. The verdict lines are in [runs/signoff/](runs/signoff/) and the runs in [runs/slice_first_signoff.rst](runs/slice_first_signoff.rst). The RTL is frozen ([doc/specification.rst](doc/specification.rst), RTL freeze). The release notes, with the hand-off views and how each was checked, are in [doc/release.rst](doc/release.rst), and the integration notes in [doc/integration.rst](doc/integration.rst).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 889 ps at SS, setup and hold met | setup +50.7 ps at SS, hold +7.7 ps at FF (sign-off) | Tile: sign-off run 3 |
-| Clock, top | 889 ps at SS, setup and hold met | setup +70.7 ps at SS, hold +5.5 ps at FF (sign-off, both modes, every corner) | Top: sign-off run 7 |
+| Clock, top | 889 ps at SS, setup and hold met | setup +70.7 ps at SS, hold +5.5 ps at FF (sign-off, both modes, every corner) | Top: sign-off runs 7 and 8 |
 | Clock, both levels flat | setup and hold met | setup +43.3 ps at SS (inside a tile), hold +2.0 ps at FF (from `dfb_in` to stage A), every driver annotated | Top: sign-off run 7, project checks |
 | Throughput | 2 symbols per cycle across a page swap | 2.000 on the RTL and on the routed top's netlist with the routed tiles | bench workload; Top: sign-off run 7, project checks |
 | Latency | fixed, at most 18 cycles | 14 on the RTL and the routed netlist | bench workload; Top: sign-off run 7, project checks |
@@ -30,12 +34,12 @@ Every project check passed on the same layouts. The verdict lines are in [runs/s
 | Outline | about 1.4:1 | 444.852 x 318.060 um (1.40), frozen; tile 92.772 x 54.000 um | Top: sign-off run 7, goals |
 | Tile utilization at start | 56% | 56.02% | Tile: first route and sign-off |
 | Plain channels | at most 12 um | 11.772 um between columns, 11.880 um between rows | Top: sign-off run 7, project checks |
-| Layers | tile M1 to M6, top to M7, power M8 and M9 | as required (sign-off routing checks of both levels) | Top: sign-off run 7 |
+| Layers | tile M1 to M6, top to M7, power M8 and M9 | as required (sign-off routing checks of both levels) | Top: sign-off runs 7 and 8 |
 | SLVT share | at most 28% of cells | 8.3% of the slice's 393,542 cells (the top's own 6.8% of 65,702) | Top: sign-off run 7, project checks |
 | Skew across the hierarchy | at most 100 ps | 52.5 ps at SS, 31.7 ps at FF (47.6 and 26.7 ps at the tile boundary, against an aim of 30 ps) | Top: sign-off run 7, project checks |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.45%; top 1.73% (VDD) and 1.57% (VSS) | Top: sign-off run 7 |
-| Power | none | 8.61 mW per tile at TT; 226.9 mW for the slice | Top: sign-off run 7 |
-| Cells | tile 48,000, top 36,000 planned | tile 18,467 synthesized, 20,490 placed; top 29,748 synthesized, 65,702 placed (3,835 hold cells) | Top: sign-off run 7 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.45%; top 1.73% (VDD) and 1.57% (VSS) | Top: sign-off runs 7 and 8 |
+| Power | none | 8.61 mW per tile at TT; 226.9 mW for the slice | Top: sign-off runs 7 and 8 |
+| Cells | tile 48,000, top 36,000 planned | tile 18,467 synthesized, 20,490 placed; top 29,748 synthesized, 65,702 placed (3,835 hold cells) | Top: sign-off runs 7 and 8 |
 
 The macro's timing and power rest on a typical-only Liberty, so every top figure that crosses or counts a table macro is an estimate. The top's drop figures rest on the block's own assumption of the chip's bump sites (specification, Power and layers).
 
