@@ -60,6 +60,7 @@ include flow/sdm_slice/slice.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/bench.mk
+include eco/eco.mk
 
 # Environment of every step of one level, from the level's name ($*).
 level_env = DESIGN_NAME=$* \
