@@ -18,3 +18,52 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(foreach folder,$(ECO_COPIED),$(shell find $
 	done
 	@touch $@
 	@echo "$@: $(ECO_PATCHES)"
+
+# LAYOUT
+# The ECO stage reads release 1.0's final database and parasitics, and writes the ECO's in the
+# same names (8_final.odb, final.def, final.v, final.spef, final.sdc) to build/sdm_slice_eco.
+ECO := build/sdm_slice_eco
+eco_env = RESULTS_DIR=$(CURDIR)/$(ECO) REPORTS_DIR=$(CURDIR)/$(ECO)/reports \
+          ECO_START_DB=$(CURDIR)/$(SLICE)/8_final.odb ECO_START_SPEF=$(CURDIR)/$(SLICE)/final.spef
+
+.PHONY: eco eco-layout eco-gds
+eco: eco-gds
+eco-layout: $(ECO)/8_final.odb
+eco-gds: $(ECO)/final.gds $(ECO)/1_synth.v
+
+$(ECO)/8_final.odb: build/%_eco/8_final.odb: build/%/8_final.odb build/%/final.spef flow/%/eco.tcl flow/%/eco_edit.tcl \
+                    $(slice_clock_inputs)
+	@mkdir -p $(ECO)/reports $(ECO)/logs
+	@echo "$@"; $(level_env) $(slice_two_corners) $(eco_env) $(call run_layout,flow/$*/eco.tcl,$(ECO)/logs/9_eco.log)
+
+$(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/final.sdc: $(ECO)/8_final.odb ;
+
+# REFERENCE NETLIST
+$(ECO)/1_synth.v: build/%_eco/1_synth.v: build/%/1_synth.v flow/%/eco_reference.tcl flow/%/eco_edit.tcl $(slice_inputs)
+	@mkdir -p $(ECO)/reports $(ECO)/logs
+	@echo "$@"; $(level_env) $(slice_env) $(eco_env) ECO_START_NETLIST=$(CURDIR)/$< \
+	  $(call run_layout,flow/$*/eco_reference.tcl,$(ECO)/logs/9_eco_reference.log)
+	@grep -E "^(replaced|removed|  )" $(ECO)/logs/9_eco_reference.log
+
+# GDS
+# As release 1.0's, from the ECO's DEF.
+$(ECO)/final.gds: $(ECO)/final.def flow/common/stream.py $(TILE_GDS)
+	@echo "$@"; klayout -zz -r flow/common/stream.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(abspath $(TECH_LEF) $(SLICE_LEF))" \
+	  -rd gds="$(SC_GDS) $(TILE_GDS)" -rd empty=fakeregfile_128x64 -rd routed=$< -rd top=sdm_slice -rd out=$@ \
+	  > $(ECO)/logs/9_gds.log 2>&1 || { tail -n 20 $(ECO)/logs/9_gds.log; exit 1; }
+	@tail -n 1 $(ECO)/logs/9_gds.log
+
+# SIGN-OFF
+# The ECO's own configuration, with the top's locked limits, its frozen table against release
+# 1.0's routed top and the ECO's size goals. The tile's run must have passed, as for 1.0.
+.PHONY: eco-signoff eco-signoff-record
+eco_signoff_inputs = $(ECO)/final.gds $(ECO)/final.def $(ECO)/1_synth.v $(ECO_SRC)/applied $(SLICE)/final.def \
+                     $(slice_signoff_inputs)
+
+eco-signoff: $(eco_signoff_inputs)
+	signoff run -j $(NUM_CORES) $(SIGNOFF_FLAGS) signoff/sdm_slice_eco.toml > $(ECO)/logs/10_signoff.log 2>&1; \
+	  status=$$?; tail -n 3 $(ECO)/logs/10_signoff.log; exit $$status
+
+eco-signoff-record: $(eco_signoff_inputs)
+	signoff run -j $(NUM_CORES) --record signoff/sdm_slice_eco.toml > $(ECO)/logs/10_signoff.log 2>&1; \
+	  status=$$?; tail -n 3 $(ECO)/logs/10_signoff.log; exit $$status

@@ -15,14 +15,47 @@ synth = "build/sdm_slice_eco/1_synth.v"
 def = "build/sdm_slice_eco/final.def"
 gds = "build/sdm_slice_eco/final.gds"
 
-# Every empty site of 1.0's final layout holds fill, so the ECO takes out the fill under each
-# new cell and fills the gaps again; fill is the only change of placement besides the cells
-# that the ECO replaces, whose names the ECO's record gives.
+# The ECO replaces the hold gate before each of the 96 output flops by a two-input gate in the
+# same place (build/sdm_slice_eco/reports/eco_cells.rpt, checked against this list by
+# make eco-check-frozen). Each new gate is narrower than the one it replaces, so no fill of
+# release 1.0 is moved or removed, and only new fill goes into the rest of each old site, which
+# the placement item does not count.
 [frozen]
 start = "build/sdm_slice/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill under each new cell is taken out and the gaps are filled again"
+except = [
+  "remap39805", "_40131_", "_40133_", "_40135_", "_40137_", "_40139_",
+  "_40141_", "_40143_", "_40145_", "remap39551", "_40148_", "_40150_",
+  "_40152_", "_40154_", "remap39807", "_40158_", "_40160_", "_40162_",
+  "_40164_", "_40166_", "_40168_", "_40170_", "_40172_", "_40174_",
+  "_40176_", "_40178_", "_40180_", "_40182_", "_40184_", "_40186_",
+  "_40188_", "_40190_", "remap39554", "_40193_", "_40195_", "_40197_",
+  "_40199_", "remap39809", "_40203_", "_40205_", "_40207_", "_40209_",
+  "_40211_", "_40213_", "_40215_", "_40217_", "remap39792", "_40221_",
+  "remap39794", "_40225_", "_40227_", "_40229_", "_40231_", "_40233_",
+  "remap39508", "_40236_", "_40238_", "_40240_", "_40242_", "remap39509",
+  "_40245_", "_40247_", "_40249_", "_40251_", "_40253_", "_40255_",
+  "_40257_", "_40259_", "remap39511", "_40263_", "_40265_", "_40267_",
+  "_40269_", "_40271_", "_40273_", "_40275_", "_40277_", "_40279_",
+  "_40281_", "remap39512", "_40284_", "remap39513", "_40287_", "remap39796",
+  "remap39516", "remap39797", "remap39518", "remap39799", "_40295_", "remap39800",
+  "_40298_", "_40299_", "_40301_", "_40303_", "remap39801", "remap39802",
+]
+reason = "the hold gates of the output register, each replaced by the ECO with a two-input gate beside its flop"
+
+# ECO SIZE
+# 96 hold gates out and 96 two-input gates in, no cell of release 1.0 moved.
+[[goal]]
+figure = "cells_added"
+max = 96
+
+[[goal]]
+figure = "cells_removed"
+max = 96
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # MODES
 [[mode]]
