@@ -67,3 +67,17 @@ eco-signoff: $(eco_signoff_inputs)
 eco-signoff-record: $(eco_signoff_inputs)
 	signoff run -j $(NUM_CORES) --record signoff/sdm_slice_eco.toml > $(ECO)/logs/10_signoff.log 2>&1; \
 	  status=$$?; tail -n 3 $(ECO)/logs/10_signoff.log; exit $$status
+
+# FROZEN LIST
+# The frozen table's exceptions must be the cells that the ECO stage replaced or removed. The bad
+# input is the configuration with the first of them left out.
+.PHONY: eco-check-frozen eco-check-frozen-bad
+eco-check-frozen: eco/check_frozen_list.py signoff/sdm_slice_eco.toml $(ECO)/8_final.odb
+	@python3 eco/check_frozen_list.py signoff/sdm_slice_eco.toml $(ECO)/reports/eco_cells.rpt
+
+eco-check-frozen-bad: eco/check_frozen_list.py signoff/sdm_slice_eco.toml $(ECO)/8_final.odb
+	@mkdir -p build/checks_eco
+	@sed '0,/^  "\([^"]*\)", /s///' signoff/sdm_slice_eco.toml > build/checks_eco/short_frozen_list.toml
+	@if python3 eco/check_frozen_list.py build/checks_eco/short_frozen_list.toml $(ECO)/reports/eco_cells.rpt \
+	  > build/checks_eco/frozen_list_bad.log; then echo "the frozen list check passed a short list"; exit 1; fi
+	@grep -E "^FAIL" build/checks_eco/frozen_list_bad.log
