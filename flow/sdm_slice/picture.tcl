@@ -9,8 +9,8 @@ read_def $::env(PICTURE_DEF)
 
 # Cells, tiles and macros, without the supply mesh, the fences and, unless PICTURE_WIRES is set,
 # the signal wires drawn over them. A cell row must be at least one pixel tall to be drawn, so
-# the README's picture is made at 0.25 um a pixel. The layers stay on, so that the tiles' and
-# macros' obstructions fill their outlines.
+# the README's picture is drawn at 0.25 um a pixel and scaled down afterwards. The layers stay
+# on, so that the tiles' and macros' obstructions fill their outlines.
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.12}]
 set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES) ? "true" : "false"}]
 save_image -resolution $resolution \

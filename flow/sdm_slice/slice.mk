@@ -116,13 +116,17 @@ $(SLICE)/early/passed: build/%/early/passed: build/%/1_synth.v signoff/%.toml si
 
 # PICTURES
 # The README's picture (doc/images/sdm_slice.png) is made by this rule and committed with it.
+# The top is drawn at 0.25 um a pixel, so that every cell row shows, and then scaled down.
 README_PICTURE := doc/images/sdm_slice.png
+README_PICTURE_WIDTH := 800
 
 .PHONY: readme-picture
-readme-picture: $(SLICE)/final.def flow/sdm_slice/picture.tcl
+readme-picture: $(SLICE)/final.def flow/sdm_slice/picture.tcl flow/sdm_slice/picture_scale.py
 	@mkdir -p $(dir $(README_PICTURE))
-	PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=$(README_PICTURE) PICTURE_RESOLUTION=0.25 TILE_LEF=$(TILE_LEF) \
-	  $(call run_openroad,flow/sdm_slice/picture.tcl,$(SLICE)/logs/9_readme_picture.log)
+	PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=$(SLICE)/readme_picture_full.png PICTURE_RESOLUTION=0.25 \
+	  TILE_LEF=$(TILE_LEF) $(call run_openroad,flow/sdm_slice/picture.tcl,$(SLICE)/logs/9_readme_picture.log)
+	klayout -zz -r flow/sdm_slice/picture_scale.py -rd source=$(SLICE)/readme_picture_full.png \
+	  -rd width=$(README_PICTURE_WIDTH) -rd out=$(README_PICTURE)
 
 $(SLICE)/placed.png: $(SLICE)/5_place.odb flow/sdm_slice/picture.tcl
 	PICTURE_DEF=$(SLICE)/5_place.def PICTURE_PNG=$@ TILE_LEF=$(TILE_LEF) \
