@@ -38,6 +38,10 @@ $(VIEW_LIBS)/%.lib: $(LIB_DIR)/%.lib
 	@mv $@.tmp $@
 
 # LEVELS
+# Each level's routed layout, and the tile's views that the top's views and checks read.
+VIEW_LAYOUT_sdm_tile := build/sdm_tile
+VIEW_LAYOUT_sdm_slice := build/sdm_slice
+VIEW_TILE := $(VIEWS)/sdm_tile
 VIEW_LEF_sdm_tile := $(SC_LEF)
 VIEW_LEF_sdm_slice := $(SLICE_LEF)
 VIEW_SUPPLY_sdm_tile := M6
@@ -55,7 +59,7 @@ VIEW_SOURCE_SDC_sdm_slice_shift := constraints/sdm_slice_shift.sdc
 view_cell_libs = $(call view_lib_files,$(2)) $(if $(filter sdm_slice,$(1)),$(VIEW_DRIVER_LIB_$(2)))
 view_flow_libs = $(call view_cell_libs,$(1),$(2)) $(if $(filter sdm_slice,$(1)),$(TILE_VIEWS)/sdm_tile_$(2).lib $(MACRO_LIB))
 view_block_libs = $(call view_lib_files,$(3)) \
-  $(if $(filter sdm_slice,$(1)),$(VIEWS)/sdm_tile/sdm_tile_$(2)_$(3).lib $(MACRO_LIB))
+  $(if $(filter sdm_slice,$(1)),$(VIEW_TILE)/sdm_tile_$(2)_$(3).lib $(MACRO_LIB))
 
 view_files = $(foreach level,$(VIEW_LEVELS),$(addprefix $(VIEWS)/$(level)/$(level), \
   .gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc \
@@ -73,18 +77,18 @@ clean-views:
 define view_rules
 # GDS, NETLIST
 # Copies of the routed level's, so that the hand-off folder stands alone.
-$(VIEWS)/$(1)/$(1).gds: build/$(1)/final.gds
+$(VIEWS)/$(1)/$(1).gds: $(VIEW_LAYOUT_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS)/$(1)/$(1).v: build/$(1)/final.v
+$(VIEWS)/$(1)/$(1).v: $(VIEW_LAYOUT_$(1))/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # PARASITICS
-$(addprefix $(VIEWS)/$(1)/$(1)_,$(addsuffix .spef,$(VIEW_CORNERS))) &: build/$(1)/8_final.odb flow/common/handoff_spef.tcl
+$(addprefix $(VIEWS)/$(1)/$(1)_,$(addsuffix .spef,$(VIEW_CORNERS))) &: $(VIEW_LAYOUT_$(1))/8_final.odb flow/common/handoff_spef.tcl
 	@mkdir -p $$(@D) $(VIEW_LOGS)
-	@echo "$(VIEWS)/$(1)/$(1)_*.spef"; $(view_env) DESIGN_NAME=$(1) SC_LEF="$(VIEW_LEF_$(1))" HANDOFF_ODB=build/$(1)/8_final.odb \
+	@echo "$(VIEWS)/$(1)/$(1)_*.spef"; $(view_env) DESIGN_NAME=$(1) SC_LEF="$(VIEW_LEF_$(1))" HANDOFF_ODB=$(VIEW_LAYOUT_$(1))/8_final.odb \
 	  HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  HANDOFF_SPEF_FILES="$(addprefix $(VIEWS)/$(1)/$(1)_,$(addsuffix .spef,$(VIEW_CORNERS)))" \
 	  $$(call run_layout,flow/common/handoff_spef.tcl,$(VIEW_LOGS)/$(1)_spef.log)
@@ -95,13 +99,13 @@ endef
 # views, from the project's constraints read on the routed level at every corner.
 # $(call view_sdc_rule,LEVEL,MODE)
 define view_sdc_rule
-$(VIEWS)/$(1)/$(1)_$(2).sdc $(VIEW_WORK)/$(1)_$(2)_view.sdc &: build/$(1)/final.def $(VIEWS)/$(1)/$(1)_ss.spef \
+$(VIEWS)/$(1)/$(1)_$(2).sdc $(VIEW_WORK)/$(1)_$(2)_view.sdc &: $(VIEW_LAYOUT_$(1))/final.def $(VIEWS)/$(1)/$(1)_ss.spef \
     $(VIEW_SOURCE_SDC_$(1)_$(2)) flow/common/handoff_sdc.tcl $(foreach corner,$(VIEW_CORNERS),$(call view_mended_libs,$(corner))) \
     $(if $(filter sdm_slice,$(1)),$(TILE_VIEWS)/ss.done $(TILE_VIEWS)/tt.done $(TILE_VIEWS)/ff.done)
 	@mkdir -p $(VIEWS)/$(1) $(VIEW_WORK) $(VIEW_LOGS)
 	@echo "$(VIEWS)/$(1)/$(1)_$(2).sdc"; $(view_env) DESIGN_NAME=$(1) SC_LEF="$(VIEW_LEF_$(1))" HANDOFF_CORNERS="$(VIEW_CORNERS)" \
 	  $(foreach corner,$(VIEW_CORNERS),HANDOFF_LIB_$(corner)="$(call view_flow_libs,$(1),$(corner))") \
-	  HANDOFF_DEF=build/$(1)/final.def HANDOFF_SPEF=$(VIEWS)/$(1)/$(1)_ss.spef HANDOFF_MODE=$(2) \
+	  HANDOFF_DEF=$(VIEW_LAYOUT_$(1))/final.def HANDOFF_SPEF=$(VIEWS)/$(1)/$(1)_ss.spef HANDOFF_MODE=$(2) \
 	  HANDOFF_SOURCE_SDC=$(VIEW_SOURCE_SDC_$(1)_$(2)) HANDOFF_SDC=$(VIEWS)/$(1)/$(1)_$(2).sdc \
 	  HANDOFF_VIEW_SDC=$(VIEW_WORK)/$(1)_$(2)_view.sdc \
 	  $$(call run_layout,flow/common/handoff_sdc.tcl,$(VIEW_LOGS)/$(1)_$(2)_sdc.log)
@@ -111,11 +115,11 @@ endef
 # $(call view_liberty_rule,LEVEL,MODE,CORNER): one corner and mode a session, since with several
 # corners loaded the fast view takes the slow corner's clock to output.
 define view_liberty_rule
-$(VIEWS)/$(1)/$(1)_$(2)_$(3).lib: build/$(1)/final.def $(VIEWS)/$(1)/$(1)_$(3).spef $(VIEW_WORK)/$(1)_$(2)_view.sdc \
+$(VIEWS)/$(1)/$(1)_$(2)_$(3).lib: $(VIEW_LAYOUT_$(1))/final.def $(VIEWS)/$(1)/$(1)_$(3).spef $(VIEW_WORK)/$(1)_$(2)_view.sdc \
     flow/common/handoff_liberty.tcl $(call view_mended_libs,$(3)) \
-    $(if $(filter sdm_slice,$(1)),$(VIEWS)/sdm_tile/sdm_tile_$(2)_$(3).lib)
+    $(if $(filter sdm_slice,$(1)),$(VIEW_TILE)/sdm_tile_$(2)_$(3).lib)
 	@echo "$$@"; $(view_env) DESIGN_NAME=$(1) SC_LEF="$(VIEW_LEF_$(1))" LIB_FILES="$(call view_block_libs,$(1),$(2),$(3))" \
-	  HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_DEF=build/$(1)/final.def HANDOFF_SPEF=$(VIEWS)/$(1)/$(1)_$(3).spef \
+	  HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_DEF=$(VIEW_LAYOUT_$(1))/final.def HANDOFF_SPEF=$(VIEWS)/$(1)/$(1)_$(3).spef \
 	  HANDOFF_VIEW_SDC=$(VIEW_WORK)/$(1)_$(2)_view.sdc HANDOFF_LIB=$$@ \
 	  $$(call run_layout,flow/common/handoff_liberty.tcl,$(VIEW_LOGS)/$(1)_$(2)_$(3)_lib.log)
 	@tail -n 1 $(VIEW_LOGS)/$(1)_$(2)_$(3)_lib.log
@@ -132,9 +136,9 @@ $(VIEWS)/sdm_tile/sdm_tile.lef: $(TILE_LEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/sdm_slice/sdm_slice.lef: $(SLICE)/final.def flow/common/handoff_lef.tcl $(TILE_LEF)
+$(VIEWS)/sdm_slice/sdm_slice.lef: $(VIEW_LAYOUT_sdm_slice)/final.def flow/common/handoff_lef.tcl $(TILE_LEF)
 	@mkdir -p $(@D) $(VIEW_LOGS)
-	@echo "$@"; $(view_env) DESIGN_NAME=sdm_slice SC_LEF="$(VIEW_LEF_sdm_slice)" HANDOFF_DEF=$(SLICE)/final.def HANDOFF_LEF=$@ \
+	@echo "$@"; $(view_env) DESIGN_NAME=sdm_slice SC_LEF="$(VIEW_LEF_sdm_slice)" HANDOFF_DEF=$(VIEW_LAYOUT_sdm_slice)/final.def HANDOFF_LEF=$@ \
 	  HANDOFF_SUPPLY_LAYERS="$(VIEW_SUPPLY_sdm_slice)" \
 	  $(call run_layout,flow/common/handoff_lef.tcl,$(VIEW_LOGS)/sdm_slice_lef.log)
 	@tail -n 1 $(VIEW_LOGS)/sdm_slice_lef.log
@@ -154,12 +158,12 @@ endef
 
 # PINS
 # The LEF against the routed DEF and the hand-off GDS.
-view_pins_cmd = python3 scripts/check_view_pins.py --lef $(2) --def build/$(1)/final.def --gds $(VIEWS)/$(1)/$(1).gds \
+view_pins_cmd = python3 scripts/check_view_pins.py --lef $(2) --def $(VIEW_LAYOUT_$(1))/final.def --gds $(VIEWS)/$(1)/$(1).gds \
   --top $(1) --tech $(KLAYOUT_TECH) --supply-layers "$(VIEW_SUPPLY_$(1))"
 
 views-check-pins: $(VIEW_CHECKS)/pins_sdm_tile.log $(VIEW_CHECKS)/pins_sdm_slice.log
 
-$(VIEW_CHECKS)/pins_%.log: $(VIEWS)/$$*/$$*.lef $(VIEWS)/$$*/$$*.gds build/$$*/final.def scripts/check_view_pins.py
+$(VIEW_CHECKS)/pins_%.log: $(VIEWS)/$$*/$$*.lef $(VIEWS)/$$*/$$*.gds $$(VIEW_LAYOUT_$$*)/final.def scripts/check_view_pins.py
 	@mkdir -p $(@D)
 	@echo "$@"; $(call view_pins_cmd,$*,$<) > $@.tmp 2>&1 || { grep -E "^(PASS|FAIL|  )" $@.tmp; echo "see $@.tmp"; exit 1; }
 	@mv $@.tmp $@
@@ -181,7 +185,7 @@ view_session_env = CHECK_TOP=$(1) CHECK_NETLISTS=$(VIEWS)/$(1)/$(1).v CHECK_SPEF
   CHECK_LIBS="$(call view_block_libs,$(1),$(2),ss) $(if $(filter sdm_slice,$(1)),$(VIEW_DRIVER_LIB_ss))"
 view_session_inputs = $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1)_ss.spef $(VIEWS)/$(1)/$(1)_$(2).sdc \
   $(VIEW_SOURCE_SDC_$(1)_$(2)) scripts/check_view_session.tcl $(call view_mended_libs,ss) \
-  $(if $(filter sdm_slice,$(1)),$(VIEWS)/sdm_tile/sdm_tile_$(2)_ss.lib)
+  $(if $(filter sdm_slice,$(1)),$(VIEW_TILE)/sdm_tile_$(2)_ss.lib)
 
 view_sessions := $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(VIEW_CHECKS)/session_$(level)_$(mode).log))
 views-check-sessions: $(view_sessions)
@@ -221,18 +225,18 @@ views-check-sessions-bad: $(VIEW_CHECKS)/session_sdm_tile_func.log tests/cases/b
 # $(call view_liberty_env,CORNER,PHASE,FIGURES)
 view_liberty_env = CHECK_PHASE=$(2) CHECK_CORNER=$(1) CHECK_FIGURES=$(3) CHECK_TOP=sdm_slice CHECK_BLOCK=sdm_tile \
   CHECK_MODE=func CHECK_SDC=$(VIEW_SOURCE_SDC_sdm_slice_func) \
-  CHECK_TOP_SPEF=$(VIEWS)/sdm_slice/sdm_slice_$(1).spef CHECK_BLOCK_SPEF=$(VIEWS)/sdm_tile/sdm_tile_$(1).spef
+  CHECK_TOP_SPEF=$(VIEWS)/sdm_slice/sdm_slice_$(1).spef CHECK_BLOCK_SPEF=$(VIEW_TILE)/sdm_tile_$(1).spef
 view_flat_libs = $(call view_lib_files,$(1)) $(VIEW_DRIVER_LIB_$(1)) $(MACRO_LIB)
 view_model_libs = $(call view_lib_files,$(1)) $(VIEW_DRIVER_LIB_$(1)) $(2)
 
 views-check-liberty: $(VIEW_CHECKS)/liberty_ss.log $(VIEW_CHECKS)/liberty_ff.log
 
-$(VIEW_CHECKS)/flat_%.txt: $(VIEWS)/sdm_slice/sdm_slice.v $(VIEWS)/sdm_tile/sdm_tile.v $(VIEWS)/sdm_slice/sdm_slice_%.spef \
-                           $(VIEWS)/sdm_tile/sdm_tile_%.spef $(VIEW_SOURCE_SDC_sdm_slice_func) scripts/check_view_liberty.tcl \
+$(VIEW_CHECKS)/flat_%.txt: $(VIEWS)/sdm_slice/sdm_slice.v $(VIEW_TILE)/sdm_tile.v $(VIEWS)/sdm_slice/sdm_slice_%.spef \
+                           $(VIEW_TILE)/sdm_tile_%.spef $(VIEW_SOURCE_SDC_sdm_slice_func) scripts/check_view_liberty.tcl \
                            $$(call view_mended_libs,$$*)
 	@mkdir -p $(@D)
 	@echo "$@"; $(call view_liberty_env,$*,flat,$@.tmp) CHECK_LIBS="$(call view_flat_libs,$*)" \
-	  CHECK_NETLISTS="$(VIEWS)/sdm_tile/sdm_tile.v $(VIEWS)/sdm_slice/sdm_slice.v" \
+	  CHECK_NETLISTS="$(VIEW_TILE)/sdm_tile.v $(VIEWS)/sdm_slice/sdm_slice.v" \
 	  $(view_sta) scripts/check_view_liberty.tcl > $(@D)/flat_$*.log 2>&1 || { tail -n 20 $(@D)/flat_$*.log; exit 1; }
 	@mv $@.tmp $@
 
