@@ -61,6 +61,8 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/bench.mk
 include eco/eco.mk
+include eco/bench.mk
+include eco/views.mk
 
 # Environment of every step of one level, from the level's name ($*).
 level_env = DESIGN_NAME=$* \

@@ -3,6 +3,8 @@ Turquoise-SDM slice interface
 
 The slice ``sdm_slice`` has three interfaces: a sample stream that enters on the west edge and leaves as LLRs on the east edge, a 512-bit pass-through bus from north to south, and an AXI4-Lite register port on the north edge. This document gives what can be seen at them, and the testbench checks against it. Widths are for ``LANES`` = 2, and a width that depends on ``LANES`` is also given as a formula.
 
+The document describes release 1.1. Release 1.0 differs from it only in what ``out_llr`` shows while ``out_valid`` is low (see Outputs between valid samples), and everything else here holds for both releases.
+
 
 Clocks and edges
 ----------------
@@ -213,7 +215,53 @@ Timing
 
 The stage 0 register captures ``in_valid`` and ``in_data`` at a core edge n. The sample's LLRs appear at ``out_valid`` and ``out_llr`` after edge n+13, so a sample presented in cycle t is seen in cycle t+14. The latency is fixed, and there is no backpressure.
 
-``out_valid`` is high for one cycle for each valid sample. ``out_llr`` holds its last value while ``out_valid`` is low. It is not reset, so it is unknown until the first valid output.
+``out_valid`` is high for one cycle for each valid sample, and ``out_llr`` carries that sample's LLRs in the same cycle.
+
+Outputs between valid samples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 ``out_llr`` is zero in every cycle in which ``out_valid`` is low, in mode ``func`` and from the first core edge after power-up on. The FEC decoder reads ``out_llr`` in every cycle and takes a zero as an erasure. Release 1.0 holds the last LLRs instead.
+
+The output register (stage 13) loads in every cycle. It takes the LLRs where the valid bit of stage 12 is high and zero where it is low, and ``out_valid`` takes that valid bit, so the two outputs leave the same edge and always agree. The register has no reset, so both outputs fall one edge after a core reset begins. In the table, r is the first edge that samples ``core_rst_n`` low and e the first edge after r that samples it high, as under Core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Cycle
+     - ``out_valid``
+     - ``out_llr``, release 1.0
+     - ``out_llr``, release 1.1
+   * - Before the first core edge after power-up
+     - unknown
+     - unknown
+     - unknown
+   * - After edge n+13 for a valid sample captured at edge n
+     - high
+     - the sample's LLRs
+     - the sample's LLRs
+   * - A gap in the valid stream
+     - low
+     - the last LLRs, held (unknown until the first valid output)
+     - zero
+   * - After edge r, the first edge of a core reset
+     - high if a sample reached the output register at r, else low
+     - that sample's LLRs, else held
+     - that sample's LLRs, else zero
+   * - From edge r+1 until the first sample captured at edge e or later comes out
+     - low
+     - held
+     - zero
+   * - The first cycle after the reset (the one that ends at edge e)
+     - low, unless the reset lasted one cycle (row above)
+     - held
+     - zero
+   * - Mode ``shift``
+     - scan data
+     - scan data
+     - scan data
+
+The valid line of stages 0 to 12 is unknown from power-up until the first core reset, so ``out_valid`` has no defined value until after edge r+1 of that reset. The rule above holds in that time too, but a receiver must ignore the outputs then, and a four-state simulation sees both unknown. In ``shift`` the output flops are part of the scan chains like every other flop, and the stream outputs are defined again after a core reset in ``func``.
 
 Function
 ~~~~~~~~
@@ -505,7 +553,7 @@ Core reset
    * - ``out_valid``
      - Low after edge r+1, until the first sample captured at edge e or later comes out (after edge e+13 at the earliest). The valid registers of stages 0 to 12 take the reset at r. The output register has no reset and follows stage 12, because the reset pin is on the west edge and the output register at the east end.
    * - ``out_llr``
-     - Keeps its value.
+     - Zero from edge r+1 on, while ``out_valid`` is low (release 1.1). Release 1.0 keeps its value.
    * - CTRL.PAGE, GAIN, SHIFT
      - 0, 32 and 0 (both pages) at each edge that samples the reset low.
    * - POINT, TABLE
@@ -524,7 +572,7 @@ Accesses near a core reset:
 - A POINT write whose executing edge sampled ``core_rst_n`` high completes at H+3 even if a reset is sampled at H+2 or H+3, and gets OKAY, because point maps are kept.
 - A reset of a single core cycle therefore refuses an access only if it falls on that access's executing edge, whether the reset edge is an ``axi_clk`` edge or the core edge between two.
 
-In the first cycle after the reset, the sample presented in the cycle that ends at edge e is captured and processed with page 0, gains of 32 and shift 0, and an access executed at edge e is served normally.
+In the first cycle after the reset, the sample presented in the cycle that ends at edge e is captured and processed with page 0, gains of 32 and shift 0, and an access executed at edge e is served normally. ``out_valid`` is low and ``out_llr`` zero in that cycle, except after a reset of a single cycle (e = r+1), where the outputs still show the sample that reached the output register at r, if there was one.
 
 
 AXI reset

@@ -95,7 +95,7 @@ For label bit k of a lane, with s the 3-bit shift of the symbol's page::
 
 The difference d lies in 0 to 1023, and the rounded sum needs 11 bits. The shift rounds half up. The magnitude saturates at 31 before the sign is applied, so LLRs lie in -31 to 31 and the code -32 does not occur. A positive LLR means that bit 0 is the more likely. An empty set (c[k] = 1023) goes through the same formula as any other distance. Bit k of lane l is ``out_llr[48*l + 6*k +: 6]`` in two's complement, 16 LLRs per cycle for two lanes.
 
-``out_llr`` keeps its last value while ``out_valid`` is low.
+While ``out_valid`` is low, release 1.1 sets ``out_llr`` to zero and release 1.0 keeps its last value (see Release 1.1).
 
 Pass-through
 ~~~~~~~~~~~~
@@ -169,11 +169,11 @@ The stages are numbered by the register that ends them. A sample captured at sta
      - LLR
    * - 13
      - east end of spine B
-     - output register of ``out_valid`` and ``out_llr``
+     - output register of ``out_valid`` and ``out_llr``, loaded in every cycle, with zero LLRs where the stage 12 valid bit is low (release 1.1)
 
 The output register is stage 13, so a sample presented in cycle t is seen at the outputs in cycle t + 14. The latency is fixed. The requirements allow at most 18 cycles. The plan had 13 cycles and five stages in reserve, and the first placement of the top took one of them (see below), which leaves four. A stage added in the data path needs the same stage in the delay line of valid, page and shift.
 
-Tiles hold no valid and no reset and work in each cycle. Valid, page and shift travel in the top as a delay line beside the data. Only that line (stages 0 to 12), the configuration registers and the register port's control are reset. The output register has no reset and follows the valid line one edge later, so that the core reset does not have to cross the die from the west pin within a cycle.
+Tiles hold no valid and no reset and work in each cycle. Valid, page and shift travel in the top as a delay line beside the data. Only that line (stages 0 to 12), the configuration registers and the register port's control are reset. The output register has no reset and follows the valid line one edge later, so that the core reset does not have to cross the die from the west pin within a cycle. The valid line takes a core reset at the first edge that samples it low, and the output register follows at the next edge.
 
 The paths from the tile output register (stage 8) to stage 9 are single-cycle and pass through one merge in the spine. The plan had two merges there, but the first placement of the top missed that path by 161 ps: the tile's output leaves about 190 ps after the clock edge (clock to output of the register, the tile's output buffers and its insertion delay against the top's tree), and two merges with their repeaters took about 800 ps. One merge in the spine takes about 350 ps, so the second level moved to a stage of its own (stage 10) beside the inner column, at the cost of 784 flops and one cycle. These short paths are also the reason for the skew target in the clocking section.
 
@@ -261,7 +261,7 @@ The configuration registers (``CTRL``, the gains and the shifts) are in the core
 
 Each reset is synchronous, active low and sampled in its domain, and acts on that domain alone:
 
-- ``core_rst_n`` discards the samples in flight and those presented while it is asserted, and returns ``CTRL.PAGE`` to 0, the gains to 32 and the shifts to 0. Point maps, table contents and ``out_llr`` are kept. While it is asserted, every access except a STATUS read is refused with SLVERR.
+- ``core_rst_n`` discards the samples in flight and those presented while it is asserted, and returns ``CTRL.PAGE`` to 0, the gains to 32 and the shifts to 0. Point maps and table contents are kept, and ``out_llr`` falls to zero with ``out_valid`` one edge after the reset begins (release 1.0 keeps ``out_llr``). While it is asserted, every access except a STATUS read is refused with SLVERR.
 - ``axi_rst_n`` returns the slave and the table write port to idle and holds the ready and valid outputs low. Configuration, point maps, tables, the active page and the stream are untouched.
 
 The interface document gives the edges of both resets and of an access in the cycle after each.
@@ -465,7 +465,7 @@ Each of the 32 chains holds 1,140 flops of its tile chain and 153 to 155 of the 
 Verification
 ------------
 
-The testbench checks both levels at their ports against the reference model (tb/sdm_model_pkg.sv), under sign-off's bench, coverage and mutant checks. The tile also has a bench of its own, which checks its result and read ports with ties in distance between every two slots, because the LLRs of the slice are the same whichever of two tied points wins.
+The testbench checks both levels at their ports against the reference model (tb/sdm_model_pkg.sv), under sign-off's bench, coverage and mutant checks. It checks ``out_llr`` in every cycle, valid or not, so that gaps in the stream, the cycles around each core reset and page swaps under traffic are all judged. The tile also has a bench of its own, which checks its result and read ports with ties in distance between every two slots, because the LLRs of the slice are the same whichever of two tied points wins.
 
 Sign-off's RTL equivalence leaves the 36 compare points of the quantizers' bin registers (``u_quant_stage.bin_codes``) to random simulation. These rest on an exhaustive run: every 8-bit input at every gain through all eight quantizers, 524,288 pairs, each checked at the LLRs against the model, on the RTL (``make quantizer-exhaustive-rtl``) and on the routed top's netlist with the routed tiles (``make quantizer-exhaustive-netlist``).
 
@@ -515,6 +515,18 @@ Targets
      - sign-off
 
 The measured figures, with the run that made each, are in the README and in runs/.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of release 1.0's routed top. In mode ``func`` and from the first core edge on, ``out_llr`` is zero in every cycle in which ``out_valid`` is low, and while ``out_valid`` is high nothing changes. The FEC decoder reads ``out_llr`` in every cycle while it searches for its frame. It would take a held LLR as fresh evidence, where a zero is an erasure. Release 1.0 also left ``out_llr`` unknown after reset until the first valid sample, which a chip's four-state simulation sees on 96 outputs.
+
+- Only the output register (stage 13) changes. It loads in every cycle, with zero LLRs where the stage 12 valid bit is low, so ``out_valid`` and ``out_llr`` leave the same edge and fall together one edge after a core reset begins.
+- No flop is added, and the scan chains and the clock tree stay as they are.
+- Before the first core edge after power-up the output flops are unknown, and in ``shift`` they carry scan data like every other flop. The rule holds in ``func`` alone.
+- Ports, the 14-cycle latency, the register map, the pass-through and the tile are unchanged.
+
+The interface document gives the outputs of both releases case by case. Release 1.0's sources stay as they are and still build. The RTL, model and testbench changes are patches in eco/, which ``make eco-src`` applies to a copy of the sources, and the patched testbench is seen to fail on release 1.0's RTL (``make eco-bench-bad``).
 
 RTL freeze
 ----------
