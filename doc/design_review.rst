@@ -1,7 +1,7 @@
 Design review
 =============
 
-Findings R1 to R12 come from the review of the plan before design work and S1 to S4 from a second review of it. P1 to P3 come from the first placement of the top, which changed the architecture and was reviewed the same way. C1 to C4 come from the closure of the signed-off top: its clock, its flow timing and the gaps that sign-off's function checks left. Each fix below is part of the specification.
+Findings R1 to R12 come from the review of the plan before design work and S1 to S4 from a second review of it. P1 to P3 come from the first placement of the top, which changed the architecture and was reviewed the same way. C1 to C4 come from the closure of the signed-off top: its clock, its flow timing and the gaps that sign-off's function checks left. E1 to E5 come from the review of release 1.1, in which ``out_llr`` is zero while ``out_valid`` is low, made as an ECO of release 1.0's routed top. Each fix below is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,28 @@ Findings R1 to R12 come from the review of the plan before design work and S1 to
      - minor
      - A bench run drives every 8-bit input at every gain through all eight quantizers, 524,288 pairs, and checks the LLRs against the model, on the RTL and on the routed top's netlist.
      - ``make quantizer-exhaustive-rtl`` (CI) and ``quantizer-exhaustive-netlist`` (the top's checks), each with a moved bin edge as its bad input
+   * - E1
+     - The four-state reset check drives ``in_data`` unknown and leaves points and tables unwritten, so the LLRs of its valid bursts are X while ``out_valid`` is high. A check that ``out_llr`` is known after reset fails in every such cycle, and its bad input, which looks for ``out_valid`` among the first failures, can lose it behind 96 ``out_llr`` lines.
+     - serious
+     - For release 1.1 the check holds ``out_llr`` known and zero only in the cycles in which ``out_valid`` is low after reset, and reports ``out_valid`` first.
+     - ``make eco-check-reset`` (patched RTL and the ECO's reference netlist) and ``make eco-check-reset-bad``
+   * - E2
+     - Every empty site of release 1.0's final layout holds fill, so a new cell cannot go into a free site with every cell of 1.0 left in place. Refilling from the routed stage would count thousands of fill cells as added.
+     - serious
+     - Each new gate takes the place of the gate it replaces, which is wider, and fill under a new gate is removed and the gaps filled again (none was under one). The frozen table lists the replaced gates, and the size goals count logic cells: 96 added, 96 removed, none moved.
+     - the ECO's sign-off runs (frozen, placement, drc, goals), ``make eco-check-frozen``, runs/eco_release_1_1.rst
+   * - E3
+     - In ``shift`` each output flop loads scan data, and before the first core edge the flops are unknown, so "zero whenever ``out_valid`` is low" is false there.
+     - minor
+     - The rule holds in ``func`` from the first core edge on.
+     - interface document (Output port); bench runs around resets; scan shift check on the ECO's netlist
+   * - E4
+     - The plan's pipeline section gave the output at stage 12 and 13 cycles, against stage 13 and 14 cycles as built.
+     - minor
+     - The specification states release 1.0 as built.
+     - bench latency figure (14) on the RTL and on the ECO's netlist
+   * - E5
+     - Equivalence against a new synthesis can leave quantizer points undecided where they are mapped otherwise than the cells that the ECO keeps, and in equiv an undecided point fails.
+     - minor
+     - The reference is release 1.0's synthesized netlist with the layout's edit, made by the same script, so every kept cell is compared with itself; the exhaustive quantizer run is repeated on the ECO's netlist.
+     - the ECO's sign-off equiv and rtl checks; ``make eco-checks`` (exhaustive quantizer run on the ECO's netlist)
