@@ -14,6 +14,21 @@ sdm_slice,setup_slack_ns,0.070744
 sdm_slice,synth_cells,29748
 sdm_slice,timed_endpoints,40796
 sdm_slice,wire_length_um,1.56815e+06
+sdm_slice_eco,bench_dfb_latency_cycles,2
+sdm_slice_eco,bench_latency_cycles,14
+sdm_slice_eco,bench_symbols_per_cycle,2
+sdm_slice_eco,cell_area_um2,7804.54
+sdm_slice_eco,core_area_um2,141490
+sdm_slice_eco,die_area_um2,141490
+sdm_slice_eco,excepted_endpoints,32
+sdm_slice_eco,exceptions,3
+sdm_slice_eco,hold_slack_ns,0.005393
+sdm_slice_eco,period_ns,0.889
+sdm_slice_eco,power_mw,226.923
+sdm_slice_eco,setup_slack_ns,0.070739
+sdm_slice_eco,synth_cells,29748
+sdm_slice_eco,timed_endpoints,40796
+sdm_slice_eco,wire_length_um,1.56802e+06
 sdm_tile,bench_dfb_latency_cycles,2
 sdm_tile,bench_latency_cycles,14
 sdm_tile,bench_symbols_per_cycle,2
