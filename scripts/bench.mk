@@ -9,8 +9,8 @@ BENCH_DIR ?= build/bench
 # 256 values of x at 256 gains on 8 quantizers
 QUANTIZER_PAIRS := 524288
 
-quantizer_rtl_sources = $(SLICE_RTL) models/ICGx1_ASAP7_75t_L.v models/fakeregfile_128x64.sv $(1) tb/sdm_tb.sv
-quantizer_netlist_sources = $(CHECK_MODELS) $(TILE_NETLIST) $(SLICE_BENCH_NETLIST) $(1) tb/sdm_tb.sv
+quantizer_rtl_sources = $(SLICE_RTL) models/ICGx1_ASAP7_75t_L.v models/fakeregfile_128x64.sv $(1) $(SLICE_TESTBENCH)
+quantizer_netlist_sources = $(CHECK_MODELS) $(TILE_NETLIST) $(SLICE_BENCH_NETLIST) $(1) $(SLICE_TESTBENCH)
 
 # $(call run_quantizer,SOURCES,LOG): the run and its time in seconds, whatever its verdict.
 run_quantizer = start=$$(date +%s); $(check_sim) --top sdm_tb $(1) +test=quantizer > $(2) 2>&1; \
@@ -30,15 +30,16 @@ quantizer-exhaustive-rtl: $(BENCH_DIR)/quantizer_rtl.log
 quantizer-exhaustive-netlist: $(BENCH_DIR)/quantizer_netlist.log
 
 $(BENCH_DIR)/quantizer_rtl.log: $(SLICE_RTL) models/ICGx1_ASAP7_75t_L.v models/fakeregfile_128x64.sv \
-                                tb/sdm_model_pkg.sv tb/sdm_tb.sv
+                                $(REFERENCE_MODEL) $(SLICE_TESTBENCH)
 	@mkdir -p $(@D)
-	@echo "$@"; $(call run_quantizer,$(call quantizer_rtl_sources,tb/sdm_model_pkg.sv),$@.tmp)
+	@echo "$@"; $(call run_quantizer,$(call quantizer_rtl_sources,$(REFERENCE_MODEL)),$@.tmp)
 	@$(call quantizer_verdict,$@.tmp,rtl)
 	@mv $@.tmp $@
 
-$(BENCH_DIR)/quantizer_netlist.log: $(CHECK_MODELS) $(SLICE_BENCH_NETLIST) $(TILE_NETLIST) tb/sdm_model_pkg.sv tb/sdm_tb.sv
+$(BENCH_DIR)/quantizer_netlist.log: $(CHECK_MODELS) $(SLICE_BENCH_NETLIST) $(TILE_NETLIST) $(REFERENCE_MODEL) \
+                                    $(SLICE_TESTBENCH)
 	@mkdir -p $(@D)
-	@echo "$@"; $(call run_quantizer,$(call quantizer_netlist_sources,tb/sdm_model_pkg.sv),$@.tmp)
+	@echo "$@"; $(call run_quantizer,$(call quantizer_netlist_sources,$(REFERENCE_MODEL)),$@.tmp)
 	@$(call quantizer_verdict,$@.tmp,netlist)
 	@mv $@.tmp $@
 
@@ -51,16 +52,16 @@ define expect_quantizer_failure
 @tail -n 1 $(1).verdict
 endef
 
-$(BENCH_DIR)/moved_bin_edge.sv: tb/sdm_model_pkg.sv tests/cases/moved_bin_edge.tcl
+$(BENCH_DIR)/moved_bin_edge.sv: $(REFERENCE_MODEL) tests/cases/moved_bin_edge.tcl
 	@mkdir -p $(@D)
 	@tclsh tests/cases/moved_bin_edge.tcl $< $@
 
-quantizer-exhaustive-rtl-bad: $(BENCH_DIR)/moved_bin_edge.sv $(SLICE_RTL) tb/sdm_tb.sv
+quantizer-exhaustive-rtl-bad: $(BENCH_DIR)/moved_bin_edge.sv $(SLICE_RTL) $(SLICE_TESTBENCH)
 	@$(call run_quantizer,$(call quantizer_rtl_sources,$<),$(BENCH_DIR)/quantizer_rtl_bad.log)
 	$(call expect_quantizer_failure,$(BENCH_DIR)/quantizer_rtl_bad.log,rtl with a moved bin edge)
 
 quantizer-exhaustive-netlist-bad: $(BENCH_DIR)/moved_bin_edge.sv $(CHECK_MODELS) $(SLICE_BENCH_NETLIST) $(TILE_NETLIST) \
-                                  tb/sdm_tb.sv
+                                  $(SLICE_TESTBENCH)
 	@$(call run_quantizer,$(call quantizer_netlist_sources,$<),$(BENCH_DIR)/quantizer_netlist_bad.log)
 	$(call expect_quantizer_failure,$(BENCH_DIR)/quantizer_netlist_bad.log,netlist with a moved bin edge)
 

@@ -132,24 +132,25 @@ $(SLICE_CHECKS)/cells.v: $(LIB_FILES_tt)
 # Four states from an unknown start: control outputs must be known from the first cycle after
 # both resets, on the RTL and on the synthesized top with the routed tiles.
 SLICE_RTL := $(RTL_sdm_tile) $(filter-out $(RTL_sdm_tile),$(RTL_sdm_slice))
-reset_rtl_sources = $(1) models/ICGx1_ASAP7_75t_L.v models/fakeregfile_128x64.sv scripts/reset_x_tb.sv
+RESET_TESTBENCH ?= scripts/reset_x_tb.sv
+reset_rtl_sources = $(1) models/ICGx1_ASAP7_75t_L.v models/fakeregfile_128x64.sv $(RESET_TESTBENCH)
 
-$(SLICE_CHECKS)/reset_rtl.log: $(SLICE_RTL) models/ICGx1_ASAP7_75t_L.v models/fakeregfile_128x64.sv scripts/reset_x_tb.sv
+$(SLICE_CHECKS)/reset_rtl.log: $(SLICE_RTL) models/ICGx1_ASAP7_75t_L.v models/fakeregfile_128x64.sv $(RESET_TESTBENCH)
 	@mkdir -p $(@D)
 	@echo "$@"; $(check_sim) --top reset_x_tb $(call reset_rtl_sources,$(SLICE_RTL)) > $@.tmp 2>&1 || \
 	  { tail -n 20 $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@grep -E "^(PASS|FAIL|X CHECK)" $@
 
-$(SLICE_CHECKS)/reset_netlist.log: $(CHECK_MODELS) $(SLICE_SYNTH_NETLIST) $(TILE_NETLIST) scripts/reset_x_tb.sv
+$(SLICE_CHECKS)/reset_netlist.log: $(CHECK_MODELS) $(SLICE_SYNTH_NETLIST) $(TILE_NETLIST) $(RESET_TESTBENCH)
 	@mkdir -p $(@D)
 	@echo "$@"; $(check_sim) --top reset_x_tb $(CHECK_MODELS) $(TILE_NETLIST) $(SLICE_SYNTH_NETLIST) \
-	  scripts/reset_x_tb.sv > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
+	  $(RESET_TESTBENCH) > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@grep -E "^(PASS|FAIL|X CHECK)" $@
 
 # The control line without its reset leaves out_valid unknown.
-slice-check-reset-bad: $(SLICE_RTL) tests/cases/valid_without_reset.tcl scripts/reset_x_tb.sv
+slice-check-reset-bad: $(SLICE_RTL) tests/cases/valid_without_reset.tcl $(RESET_TESTBENCH)
 	@mkdir -p $(SLICE_CHECKS)
 	@tclsh tests/cases/valid_without_reset.tcl rtl/sdm_control_line.sv $(SLICE_CHECKS)/sdm_control_line.sv
 	@if $(check_sim) --top reset_x_tb \
@@ -186,10 +187,12 @@ slice-check-scan-bad: $(CHECK_MODELS) $(SLICE_SCAN_NETLIST) $(TILE_NETLIST) test
 # that fails still keeps its log, because the figure check reads each run's verdict from it and
 # judges the figures against the goals in the locked limits.
 SLICE_BENCH_NETLIST ?= $(SLICE_TOP_NETLIST)
+SLICE_TESTBENCH ?= tb/sdm_tb.sv
+REFERENCE_MODEL ?= tb/sdm_model_pkg.sv
 BENCH_TESTS := workload page_swap
-bench_sources = $(CHECK_MODELS) $(TILE_NETLIST) $(1) tb/sdm_model_pkg.sv tb/sdm_tb.sv
+bench_sources = $(CHECK_MODELS) $(TILE_NETLIST) $(1) $(REFERENCE_MODEL) $(SLICE_TESTBENCH)
 
-$(SLICE_CHECKS)/bench_%.log: $(CHECK_MODELS) $(SLICE_BENCH_NETLIST) $(TILE_NETLIST) tb/sdm_model_pkg.sv tb/sdm_tb.sv
+$(SLICE_CHECKS)/bench_%.log: $(CHECK_MODELS) $(SLICE_BENCH_NETLIST) $(TILE_NETLIST) $(REFERENCE_MODEL) $(SLICE_TESTBENCH)
 	@mkdir -p $(@D)
 	@echo "$@"; $(check_sim) --top sdm_tb $(call bench_sources,$(SLICE_BENCH_NETLIST)) +test=$* > $@.tmp 2>&1 || true
 	@mv $@.tmp $@
