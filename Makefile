@@ -63,6 +63,7 @@ include scripts/bench.mk
 include eco/eco.mk
 include eco/bench.mk
 include eco/views.mk
+include eco/checks.mk
 
 # Environment of every step of one level, from the level's name ($*).
 level_env = DESIGN_NAME=$* \
@@ -314,12 +315,13 @@ tile-check-scan-bad: $(SCAN)/cells.v build/sdm_tile/final.v tests/cases/short_sc
 
 # SIGN-OFF
 # A whole run takes the machine's memory for a while: one at a time. make signoff builds both
-# levels to GDS, runs sign-off on each in turn and then the project's own checks.
-# SIGNOFF_FLAGS=--release adds sign-off's release bars to both levels' runs.
+# levels to GDS and release 1.1's ECO of the top, runs sign-off on each in turn and then the
+# project's own checks of each. SIGNOFF_FLAGS=--release adds sign-off's release bars to every run.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for step in tile-signoff slice-signoff tile-checks tile-checks-bad slice-checks slice-checks-bad; do \
+	for step in tile-signoff slice-signoff eco-signoff tile-checks tile-checks-bad slice-checks slice-checks-bad \
+	            eco-check-frozen eco-check-frozen-bad eco-bench eco-bench-bad eco-checks eco-checks-bad; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -341,11 +343,15 @@ tile-signoff-record: build/sdm_tile/final.gds build/sdm_tile/final.def
 # synthesis with its early sign-off run, the four-state reset check on the RTL and the
 # synthesized top with its bad input, and the drop run's source points with theirs. Each step
 # runs even when one before failed.
-CI_STEPS := ci-function-sdm_slice ci-function-sdm_tile ci-tile tile-check-floorplan-bad tile-checks \
+# Release 1.1 adds the function checks of its configuration on the patched sources, which run
+# beside release 1.0's, the patched bench on release 1.0's RTL, and the patched reset check on
+# the patched RTL with its two bad inputs.
+CI_STEPS := ci-function-tops ci-function-sdm_tile ci-tile tile-check-floorplan-bad tile-checks \
             tile-checks-bad slice-early slice-check-reset slice-check-reset-bad slice-check-sources \
-            slice-check-sources-bad quantizer-exhaustive-rtl quantizer-exhaustive-rtl-bad tile-bench tile-bench-bad
+            slice-check-sources-bad quantizer-exhaustive-rtl quantizer-exhaustive-rtl-bad tile-bench tile-bench-bad \
+            eco-bench-bad eco-check-reset-rtl eco-check-reset-bad eco-check-reset-llr-bad
 
-.PHONY: ci ci-function-%
+.PHONY: ci ci-function-% ci-function-tops
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -355,6 +361,9 @@ ci:
 	done; \
 	echo "CI: $$passed passed, $$failed failed$${failures:+ (}$${failures# }$${failures:+)}"; \
 	test $$failed -eq 0
+
+ci-function-tops:
+	+@$(MAKE) --no-print-directory -j 2 ci-function-sdm_slice ci-function-sdm_slice_eco
 
 # Lock, design, bench, coverage and mutants of one level, on the sources alone.
 ci-function-%: signoff/%.toml signoff/%.limits.toml designs/%.json

@@ -81,3 +81,14 @@ eco-check-frozen-bad: eco/check_frozen_list.py signoff/sdm_slice_eco.toml $(ECO)
 	@if python3 eco/check_frozen_list.py build/checks_eco/short_frozen_list.toml $(ECO)/reports/eco_cells.rpt \
 	  > build/checks_eco/frozen_list_bad.log; then echo "the frozen list check passed a short list"; exit 1; fi
 	@grep -E "^FAIL" build/checks_eco/frozen_list_bad.log
+
+# CONTINUOUS INTEGRATION
+# Lock, design, bench, coverage and mutants of the ECO's configuration, on the patched sources.
+.PHONY: ci-function-sdm_slice_eco
+ci-function-sdm_slice_eco: signoff/sdm_slice_eco.toml signoff/sdm_slice.limits.toml designs/sdm_slice_eco.json \
+                           $(ECO_SRC)/applied
+	@mkdir -p build/ci
+	@signoff run -j $(NUM_CORES) signoff/sdm_slice_eco.toml --only lock,design,bench,coverage,mutants \
+	  --out build/ci/sdm_slice_eco_function > build/ci/sdm_slice_eco_function.log 2>&1 || \
+	  { tail -n 40 build/ci/sdm_slice_eco_function.log; exit 1; }
+	@grep -E "^(FIGURE|SIGNOFF)|figure" build/ci/sdm_slice_eco_function.log | tail -n 5
