@@ -186,3 +186,33 @@ Each row is one run that decided something. Figures are at SS with 5% derates an
      - 1 gcell edge, routed clean
      - 0 markers
      - 65,702 cells
+   * - Release 1.1: ECO stage (runs/eco_release_1_1.rst)
+     - top
+     - 20ad7e1 (on release 1.0's routed top)
+     - ECO on the routed database, incremental route, fill, GDS
+     - +65.1 (flow's timer)
+     - 0
+     - +5.9 at FF (flow's timer)
+     - incremental, routed clean
+     - 0 markers
+     - 65,699 cells (96 replaced)
+   * - Release 1.1: ECO sign-off run 1 (record)
+     - top
+     - bc03a2d (ECO stage 20ad7e1)
+     - whole sign-off with --record, frozen and goals, SIGNOFF PASS
+     - +70.7
+     - 0
+     - +5.4 at FF
+     - routed clean
+     - 0 markers
+     - 65,702 cells
+   * - Release 1.1: ECO sign-off run 2 (release bars)
+     - top
+     - c68028d (ECO stage 20ad7e1)
+     - whole sign-off with the release bars, record 17 of 17, SIGNOFF PASS
+     - +70.7
+     - 0
+     - +5.4 at FF
+     - routed clean
+     - 0 markers
+     - 65,702 cells
