@@ -5,6 +5,13 @@ The slice ``sdm_slice`` is a hard block, and the chip carries 60 of them for one
 
 Both levels are routed and signed off. The figures below come from the release layouts (runs/index.rst, release 1.0), and each names the run that made it. Anything not measured is said so.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one thing that the chip sees: ``out_llr`` is zero in every cycle in which ``out_valid`` is low, in ``func`` from the first core edge on, where release 1.0 held the last LLRs and left them unknown until the first valid sample. The FEC decoder may therefore read ``out_llr`` in every cycle and take a zero as an erasure, and a chip's four-state simulation sees known LLRs after a core reset. Both outputs fall together one edge after a core reset begins. Before the first core edge after power-up the output flops are unknown, and in ``shift`` they carry scan data (doc/interface.rst, Outputs between valid samples).
+
+The pins, outline, LEF, supply straps, clock trees, port budgets, scan chains, register map, latency and pass-through are those of release 1.0: the ECO replaced 96 gates in place and moved no other cell (runs/eco_release_1_1.rst). In the views check's flat timing the worst setup slack of the ``out_llr`` outputs against their budget is 224.8 ps at SS and 327.0 ps at FF, against 214.2 and 321.6 ps in release 1.0. The hand-off views of release 1.1's top are built by ``make eco-views`` into build/views_eco/sdm_slice, with the same names and checks as release 1.0's, and the tile's views are unchanged. Every other figure in these notes holds for both releases, within 0.1 ps of slack and 0.1 mW.
+
 
 Outline and pins
 ----------------

@@ -1,6 +1,49 @@
 Turquoise-SDM release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 of the top gives zero LLRs on ``out_llr`` in every cycle in which ``out_valid`` is low, in ``func`` from the first core edge on (doc/interface.rst, Outputs between valid samples). It is an ECO of release 1.0's routed top: the stage flow/sdm_slice/eco.tcl replaces the hold gate before each of the 96 output flops by a two-input gate in its place, routes the 298 changed nets again and fills the gaps, with every other cell where it was (runs/eco_release_1_1.rst). The RTL, model, testbench and reset check changes are patches in eco/. Release 1.0's sources and scripts are unchanged and still build its layout. The tile and its views are release 1.0's.
+
+Release 1.1 is commit 90ca91f, and later commits change only documents. Its sign-off runs were made at c68028d, and the commits between add the reset check patch, the checks' make files and CI, none of which sign-off reads. Its layout is built by ``make eco-gds`` with the ECO stage of commit 20ad7e1. Its sign-off configuration, signoff/sdm_slice_eco.toml, includes the top's locked limits unchanged and adds a frozen table against release 1.0's routed top and goals on the ECO's size. Run 1 wrote the record, and run 2 with the release bars found its figures:
+
+    SIGNOFF PASS sdm_slice_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS sdm_slice_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - ``out_llr`` while ``out_valid`` is low
+     - last LLRs held, unknown until the first valid sample
+     - zero
+   * - Cells changed by the ECO
+     - none
+     - 96 hold gates replaced by 82 AND2x2 and 14 NOR2x1, none moved
+   * - Setup at SS, hold at FF (sign-off)
+     - +70.7 ps, +5.5 ps
+     - +70.7 ps, +5.4 ps
+   * - Output register slack, setup at SS and hold at FF (the ECO stage's timer)
+     - +170.8 ps, +28.4 ps
+     - +189.2 ps, +116.9 ps
+   * - Cell area (sign-off)
+     - 7,807.9 um2
+     - 7,804.5 um2
+   * - Power at TT (sign-off, estimate)
+     - 226.9 mW
+     - 226.9 mW
+
+``make eco-views`` builds the hand-off views of release 1.1's top into ``build/views_eco/sdm_slice`` with the names and read-back checks of release 1.0's (``make eco-views-check``, ``make eco-views-check-bad``), and takes the tile's views from ``build/views/sdm_tile``. On the ECO's layout the views took 107 s and their checks 1,958 s. The pins check found the top's LEF equal to release 1.0's (1,367 signal pins), both mode sessions held the project's constraints (4,145 and 4,112), and the Liberty check passed with flat minus model from -4.2 to +55.9 ps at SS and from -3.1 to +27.9 ps at FF. Each check failed on its bad input.
+
+The project's checks on the ECO's layout (``make eco-checks``, ``make eco-checks-bad``, ``make eco-check-frozen``, ``make eco-bench-bad``) all passed, and every bad input failed. Flat timing gave setup +43.3 ps at SS and hold +1.7 ps at FF, with skew of 52.5 and 31.7 ps (47.6 and 26.7 ps at the tile boundary). SLVT is 6.8% of the top's cells and 8.3% of the slice's, the channels are 11.772 and 11.880 um, and the 32 scan chains hold 1,293 to 1,295 flops. The netlist bench gave 2.000 symbols a cycle across a page swap, a latency of 14 and a pass-through of 2, the four-state reset check found ``out_llr`` zero in all 78 cycles with ``out_valid`` low, and the exhaustive quantizer run passed all 524,288 pairs on the ECO's netlist.
+
+Release 1.0
+-----------
+
 Release 1.0 of the slice is commit cf5cbea, and later commits change only documents. It is handed to chip integration as two hard levels, the tile ``sdm_tile`` (placed 16 times) and the top ``sdm_slice``. The top is routed by the flow as changed in commit d69ca96 and the tile by the flow as in commit 8b27d8c. Both levels pass whole sign-off runs on these layouts, the tile's run 3 with the release bars and the top's run 7, whose figures are the record in runs/signoff.csv:
 
     SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
@@ -14,7 +57,7 @@ Every project check passed on the same layouts (runs/slice_first_signoff.rst, ru
 
 
 Views
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +89,7 @@ The generated files are built and never committed. The two levels' sign-off repo
 
 
 Using the views
----------------
+~~~~~~~~~~~~~~~
 
 - Port budgets count from each clock's mean arrival at the level's registers, as in sign-off. The stand-alone SDC gives them with ``-reference_pin`` on the register clock pin nearest that mean at all three corners, and its head lists the mean arrival at each corner. Sign-off picks its register at one corner at a time, so its port slack can differ from a run on the hand-off SDC by about a picosecond (0.8 ps of hold on the tile at SS).
 - The Liberty arcs hold the level's clock tree and the 5% derates of the constraints. A chip-level run must not derate the cells again: derated a second time, the top's output paths read about 30 ps worse at SS than flat timing allows for. With the Liberty alone the clocks reach the pins with no delay, so a budget taken from the SDC must be moved by the mean arrival of its clock to mean the same.
@@ -62,7 +105,7 @@ Power in the Liberty rests on these assumptions:
 
 
 Read-back checks
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +132,7 @@ The Liberty check moves the model's slack by the flat run's reference arrival at
 
 
 What was run
-------------
+~~~~~~~~~~~~
 
 The views and their checks were run in the project's folder on the release layouts (the same ``final.def`` of both levels as run 7, compared by checksum), with the committed scripts of commit 0353588.
 
@@ -139,7 +182,7 @@ The views and their checks were run in the project's folder on the release layou
      - -4.2 to +55.9 ps (SS), -3.1 to +27.9 ps (FF)
 
 Not run or not checked
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - The tile's Liberty is not compared with its own timing, and neither level's ``shift`` or TT Liberty with flat timing.
 - The SPEF files are read back at SS only, and the hand-off SDC is compared with the project's at SS only.
@@ -149,7 +192,7 @@ Not run or not checked
 - The netlists are not simulated as views. They are the files that the project's own checks (``scripts/checks.mk``) simulate.
 
 Open items and estimates
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The 30 ps skew aim at the tile boundary is missed at SS: 47.6 ps in run 7's flat timing (26.7 ps at FF meets it). The limit of 100 ps is met (runs/slice_clock.rst).
 - The static drop rests on the block's own assumption of the chip's bump sites. The chip must repeat the top's drop run with its own map (doc/integration.rst, Power).

@@ -7,59 +7,58 @@ The design has two levels: `sdm_tile` (16 constellation points with their distan
 
 ![Routed top](doc/images/sdm_slice.png)
 
-*The routed top of release 1.0 (`make readme-picture`), 444.852 x 318.060 um, drawn without the supply mesh and the wires: 16 tiles (blue) in four rows about spine A (north) and spine B (south), the eight table macros (green) in two columns of the vertical spine with the centre logic between them, and the spines' registers, merges and pass-through band. Samples enter at the west end of spine A, LLRs leave at the east end of spine B, the register port enters at the north end of the vertical spine, and the pass-through runs from the north edge to the south edge on M7 over the tiles.*
+*The routed top of release 1.0 (`make readme-picture`), which release 1.1 keeps but for 96 gates, 444.852 x 318.060 um, drawn without the supply mesh and the wires: 16 tiles (blue) in four rows about spine A (north) and spine B (south), the eight table macros (green) in two columns of the vertical spine with the centre logic between them, and the spines' registers, merges and pass-through band. Samples enter at the west end of spine A, LLRs leave at the east end of spine B, the register port enters at the north end of the vertical spine, and the pass-through runs from the north edge to the south edge on M7 over the tiles.*
 
 Status
 ------
 
-**Release 1.0: both levels signed off.** The release is commit cf5cbea. Its layouts are built by the flow of commit d69ca96 (top) and 8b27d8c (tile). Both levels pass whole sign-off runs on them, the tile's run 3 with the release bars and the top's run 7, which wrote the figures of [runs/signoff.csv](runs/signoff.csv):
+**Release 1.1: the top's ECO signed off; release 1.0 as before.** Release 1.1 is commit 90ca91f, and later commits change only documents. Its sign-off runs were made at c68028d, and the commits between add the reset check patch, the checks' make files and CI, none of which sign-off reads. From it, `out_llr` is zero in every cycle in which `out_valid` is low (in `func`, from the first core edge on), where release 1.0 held the last LLRs. Ports, outline, latency, register map, pass-through, scan chains, clock trees and the tile are those of release 1.0. The change is an ECO of release 1.0's routed top ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)): `make eco-gds` replaces the hold gate before each of the 96 output flops by a two-input gate in its place (82 AND2x2, 14 NOR2x1), routes the 298 changed nets again and moves no other cell. The RTL, model, bench and reset check changes are patches in [eco/](eco/), which make applies to a copy of the sources, so release 1.0 still builds from its own sources.
 
-    SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS sdm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+The ECO's configuration ([signoff/sdm_slice_eco.toml](signoff/sdm_slice_eco.toml)) includes the top's locked limits unchanged, with a frozen table against release 1.0's routed top (pins, pin order, outline, clock tree, placement) and goals of at most 96 cells added, 96 removed and none moved. Run 1 wrote its figures to [runs/signoff.csv](runs/signoff.csv), and run 2 with the release bars found them:
 
-The top's run 8 with the release bars on the same layout, in the project's folder at commit cf5cbea (1 hour 56 minutes), passes with the record check finding run 7's figures (17 of 17):
+    SIGNOFF PASS sdm_slice_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS sdm_slice_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-    SIGNOFF PASS sdm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-
-Every project check passed on the same layouts. The verdict lines are in [runs/signoff/](runs/signoff/) and the runs in [runs/slice_first_signoff.rst](runs/slice_first_signoff.rst). The RTL is frozen ([doc/specification.rst](doc/specification.rst), RTL freeze). The release notes, with the hand-off views and how each was checked, are in [doc/release.rst](doc/release.rst), and the integration notes in [doc/integration.rst](doc/integration.rst).
-
-| Target | Required | Measured | Run |
+| Target | Required | Release 1.1 | Run |
 |---|---|---|---|
+| `out_llr` while `out_valid` is low | zero (release 1.1) | zero in every bench test on the RTL and the ECO's netlist, and in the four-state reset check | bench; ECO sign-off runs 1 and 2; `make eco-checks` |
+| ECO size | only the output register's gates | 96 cells added, 96 removed, none moved, no flop added | ECO sign-off runs 1 and 2 (frozen, goals) |
 | Clock, tile | 889 ps at SS, setup and hold met | setup +50.7 ps at SS, hold +7.7 ps at FF (sign-off) | Tile: sign-off run 3 |
-| Clock, top | 889 ps at SS, setup and hold met | setup +70.7 ps at SS, hold +5.5 ps at FF (sign-off, both modes, every corner) | Top: sign-off runs 7 and 8 |
-| Clock, both levels flat | setup and hold met | setup +43.3 ps at SS (inside a tile), hold +2.0 ps at FF (from `dfb_in` to stage A), every driver annotated | Top: sign-off run 7, project checks |
-| Throughput | 2 symbols per cycle across a page swap | 2.000 on the RTL and on the routed top's netlist with the routed tiles | bench workload; Top: sign-off run 7, project checks |
-| Latency | fixed, at most 18 cycles | 14 on the RTL and the routed netlist | bench workload; Top: sign-off run 7, project checks |
-| Pass-through latency | 2 cycles | 2 on the RTL and the routed netlist | bench workload; Top: sign-off run 7, project checks |
-| Outline | about 1.4:1 | 444.852 x 318.060 um (1.40), frozen; tile 92.772 x 54.000 um | Top: sign-off run 7, goals |
+| Clock, top | 889 ps at SS, setup and hold met | setup +70.7 ps at SS, hold +5.4 ps at FF (sign-off, both modes, every corner) | ECO sign-off runs 1 and 2 |
+| Clock, both levels flat | setup and hold met | setup +43.3 ps at SS (inside a tile), hold +1.7 ps at FF (from `dfb_in` to stage A), every driver annotated | `make eco-checks` |
+| Throughput | 2 symbols per cycle across a page swap | 2.000 on the patched RTL and on the ECO's netlist with the routed tiles | bench; `make eco-checks` |
+| Latency | fixed, at most 18 cycles | 14 on the RTL and the ECO's netlist | bench; `make eco-checks` |
+| Pass-through latency | 2 cycles | 2 on the RTL and the ECO's netlist | bench; `make eco-checks` |
+| Outline | about 1.4:1 | 444.852 x 318.060 um (1.40), frozen; tile 92.772 x 54.000 um | ECO sign-off run 2, goals and frozen |
 | Tile utilization at start | 56% | 56.02% | Tile: first route and sign-off |
-| Plain channels | at most 12 um | 11.772 um between columns, 11.880 um between rows | Top: sign-off run 7, project checks |
-| Layers | tile M1 to M6, top to M7, power M8 and M9 | as required (sign-off routing checks of both levels) | Top: sign-off runs 7 and 8 |
-| SLVT share | at most 28% of cells | 8.3% of the slice's 393,542 cells (the top's own 6.8% of 65,702) | Top: sign-off run 7, project checks |
-| Skew across the hierarchy | at most 100 ps | 52.5 ps at SS, 31.7 ps at FF (47.6 and 26.7 ps at the tile boundary, against an aim of 30 ps) | Top: sign-off run 7, project checks |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.45%; top 1.73% (VDD) and 1.57% (VSS) | Top: sign-off runs 7 and 8 |
-| Power | none | 8.61 mW per tile at TT; 226.9 mW for the slice | Top: sign-off runs 7 and 8 |
-| Cells | tile 48,000, top 36,000 planned | tile 18,467 synthesized, 20,490 placed; top 29,748 synthesized, 65,702 placed (3,835 hold cells) | Top: sign-off runs 7 and 8 |
+| Plain channels | at most 12 um | 11.772 um between columns, 11.880 um between rows | `make eco-checks` |
+| Layers | tile M1 to M6, top to M7, power M8 and M9 | as required (sign-off routing checks) | ECO sign-off runs 1 and 2 |
+| SLVT share | at most 28% of cells | 8.3% of the slice's 393,542 cells (the top's own 6.8% of 65,702) | `make eco-checks` |
+| Skew across the hierarchy | at most 100 ps | 52.5 ps at SS, 31.7 ps at FF (47.6 and 26.7 ps at the tile boundary, against an aim of 30 ps) | `make eco-checks` |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.45%; top 1.73% (VDD, 12.1 mV) and 1.57% (VSS, 11.0 mV) | Tile run 3; ECO sign-off run 2 |
+| Power | none | 8.61 mW per tile at TT; 226.9 mW for the slice | ECO sign-off runs 1 and 2 |
+| Cells | tile 48,000, top 36,000 planned | tile 18,467 synthesized, 20,490 placed; top 29,748 synthesized (the edited reference), 65,702 placed | ECO sign-off runs 1 and 2 |
 
-The macro's timing and power rest on a typical-only Liberty, so every top figure that crosses or counts a table macro is an estimate. The top's drop figures rest on the block's own assumption of the chip's bump sites (specification, Power and layers).
+The macro's timing and power rest on a typical-only Liberty, so every top figure that crosses or counts a table macro is an estimate. The top's drop figures rest on the block's own assumption of the chip's bump sites (specification, Power and layers). Every project check of the top passed on the ECO's layout and every bad input failed ([doc/release.rst](doc/release.rst), Release 1.1). `make eco-views` builds the hand-off views of release 1.1's top, which pass the same read-back checks as release 1.0's.
 
-Closed in this release:
+Release 1.0 (commit cf5cbea, layouts by the flow of d69ca96 and 8b27d8c) stays signed off by the tile's run 3 and the top's runs 7 and 8 ([runs/slice_first_signoff.rst](runs/slice_first_signoff.rst)); its figures differ from 1.1's above only where the table names the ECO's runs, by at most 0.3 ps of slack. The release notes of both releases, with the hand-off views and how each was checked, are in [doc/release.rst](doc/release.rst), and the integration notes in [doc/integration.rst](doc/integration.rst).
 
-- Both levels pass sign-off on the amended limits, which give `axi_rst_n` its own 445 ps input budget and both outlines as goals (review row S3).
-- The top's repair and final step time the layout as sign-off does, within 7.7 ps on the worst 100 endpoints at SS and FF ([runs/slice_timing.rst](runs/slice_timing.rst)). Hold cells fell from 6,590 to 3,835, the top's own SLVT share from 27.0% (after a post-route swap, now removed) to 6.8%.
-- The top's clock was measured by region and four kinds of designed distribution were tried against it ([runs/slice_clock.rst](runs/slice_clock.rst)); none beat the tree builder's tree, which is kept.
-- The quantizers' 36 compare points that sign-off's equivalence leaves to random simulation are covered by an exhaustive run on the RTL and on the routed netlist (`make quantizer-exhaustive-rtl`, `make quantizer-exhaustive-netlist`).
-- Hand-off views of both levels (`make views`), each read back by a check that is seen to fail on a bad input (`make views-check`, `make views-check-bad`).
+Closed in release 1.1:
+
+- `out_llr` is zero while `out_valid` is low, checked in every cycle of every bench test, seen to fail on release 1.0's RTL (`make eco-bench-bad`), and held known and zero after reset by the four-state check (review rows E1 to E5 in [doc/design_review.rst](doc/design_review.rst)).
+- Equivalence of the ECO's netlist: equiv against release 1.0's synthesized netlist with the same edit proves every point, rtl against the patched RTL passes (37 quantizer points on random cycles, as in 1.0), and the exhaustive quantizer run passes on the ECO's netlist.
+- Two sign-off excerpts of release 1.0 no longer quote a folder outside the repository, and the picture above is 800 px wide.
 
 Open items
 ----------
 
+- `make signoff` was not run from a clean clone of release 1.1: by the times of its parts here (the tile's sign-off 30 minutes, each top's 2 hours 20 minutes, the checks of both tops about 2 hours, the layouts 12 minutes) it takes about seven hours, which did not fit beside the ECO's two whole runs. Its parts ran in the project's folder and in a clone of the release's sources (see above), and release 1.0's layouts rebuilt from committed files to the same checksums.
 - The 30 ps skew aim at the tile boundary is missed (47.6 ps at SS; 26.7 ps at FF meets it); the limit of 100 ps is met. The attempts and what limits it are in [runs/slice_clock.rst](runs/slice_clock.rst).
 - The bump sites are the block's assumption until the chip's bump map is known; the drop run must be repeated with the chip's sites.
 - Neither sign-off nor the flow's final timing models crosstalk.
-- Three mutants of the top survive sign-off's benches (6, 90 and 102, in rtl/sdm_point_port.sv). The review table shows why none of them can change an output (review row C3). The tile's one survivor is killed by the tile's own bench, which sign-off does not count at a release.
+- Three mutants of the top survive sign-off's benches in both releases (6, 90 and 102, in rtl/sdm_point_port.sv). The review table shows why none of them can change an output (review row C3). The drawn mutants reach the output stage's new select logic only once (a stuck `out_valid`, killed), so the ECO's change rests on the bench's every-cycle check rather than on mutants. The tile's one survivor is killed by the tile's own bench, which sign-off does not count at a release.
 - The table macro has only a typical Liberty and no layout in the kit, so its timing, power and drop are estimates.
-- `make signoff` was not repeated in a clean clone on the release layouts. A clean clone rebuilt both levels to the same final DEF, netlist and SPEF as the sign-off runs read (checksums), and run 6 reproduced the previous layout and its figures that way.
+- Flat hold at FF reads +1.7 ps on the ECO's layout against +2.0 ps on release 1.0's, on the same input path (`dfb_in[365]`), whose net the ECO did not change. Input budgets count from the registers' mean clock arrival, and the clock nets' extracted loads moved slightly beside rerouted wires, which we take to be the cause without having traced it further ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)).
 
 Open items of the sign-off command stand in [signoff/pending](signoff/pending), which is empty.
 
@@ -70,7 +69,7 @@ The test command, which CI runs on a clean clone:
 
     make ci
 
-It runs the bench, coverage and mutants of both levels under the sign-off command, the tile's flow with its equivalence proof, early sign-off run and own checks (each also on a bad input), the top's synthesis with its early sign-off run, the four-state reset check, the check of the drop run's source points against their generator, the exhaustive quantizer run on the RTL and the tile's own bench (each with its bad input), and ends with a line `CI: N passed, M failed`. A clean clone of commit cf5cbea passed all 15 steps in 23 minutes on 8 threads, beside a sign-off run.
+It runs the bench, coverage and mutants of both levels under the sign-off command, and of release 1.1's configuration on the patched sources beside release 1.0's, the tile's flow with its equivalence proof, early sign-off run and own checks (each also on a bad input), the top's synthesis with its early sign-off run, the four-state reset check of both releases, the check of the drop run's source points against their generator, the exhaustive quantizer run on the RTL, the tile's own bench and release 1.1's bench on release 1.0's RTL (each with its bad input), and ends with a line `CI: N passed, M failed`. A clean clone of commit 90ca91f passed all 19 steps in 29 minutes on 8 threads, beside a sign-off run on 12.
 
 Other targets:
 
@@ -79,7 +78,11 @@ Other targets:
 | `make tile`, `make slice-gds` | the tile (to GDS, views and checks) and the top (to GDS) |
 | `make tile-signoff`, `make slice-signoff` | each level's sign-off run; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make slice-checks`, `make slice-checks-bad` | the top-level checks and their bad inputs |
-| `make signoff` | both levels from the RTL to GDS, both sign-offs and all the project's checks |
+| `make signoff` | both levels from the RTL to GDS, release 1.1's ECO, the three sign-offs and all the project's checks |
+| `make eco-src`, `make eco-gds` | the patched sources of release 1.1 in `build/eco/src`, and its layout, reference netlist and GDS in `build/sdm_slice_eco` |
+| `make eco-signoff` | release 1.1's sign-off run; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make eco-checks`, `make eco-checks-bad`, `make eco-check-frozen`, `make eco-bench`, `make eco-bench-bad` | release 1.1's project checks and their bad inputs |
+| `make eco-views`, `make eco-views-check`, `make eco-views-check-bad` | release 1.1's hand-off views of the top in `build/views_eco/`, read back |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make views-check`, `make views-check-bad` | the views read back as their users will, and each read-back check on its bad input |
 | `make slice-measure` | the top's clock insertion by region, clock buffers and hold cells by path class |
@@ -108,3 +111,4 @@ Layout
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, records and sign-off excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `eco/` | release 1.1: the patches to the RTL, model, bench and reset check, and its make files |
