@@ -222,7 +222,11 @@ tile-check-floorplan-bad: build/sdm_tile/5_place.odb tests/cases/bad_floorplan.t
 	@if $(BAD_FLOORPLAN_ENV) $(openroad_cmd) scripts/check_floorplan.tcl > build/sdm_tile/logs/check_floorplan_bad.log 2>&1; then \
 	  echo "the floorplan check passed a bad floorplan"; exit 1; \
 	fi
-	@grep -E "^FAIL|CHECK FAIL" build/sdm_tile/logs/check_floorplan_bad.log
+	@grep -E "^FAIL pin_edge:" build/sdm_tile/logs/check_floorplan_bad.log || \
+	  { echo "the floorplan check failed without finding the moved pin"; exit 1; }
+	@grep -E "^FAIL scan_chains:" build/sdm_tile/logs/check_floorplan_bad.log || \
+	  { echo "the floorplan check failed without finding the cut scan chain"; exit 1; }
+	@grep -E "CHECK FAIL" build/sdm_tile/logs/check_floorplan_bad.log
 
 # PROJECT CHECKS
 # Targets of the specification that sign-off does not measure at the tile, on the routed tile.
@@ -230,10 +234,11 @@ tile-check-floorplan-bad: build/sdm_tile/5_place.odb tests/cases/bad_floorplan.t
 CHECKS := build/sdm_tile/checks
 check_env = DESIGN_NAME=sdm_tile RESULTS_DIR=$(CURDIR)/build/sdm_tile SDC_FILE=$(CURDIR)/$(SDC_sdm_tile)
 
-# $(call expect_failure,VARIABLES,SCRIPT,LOG): the check must fail on a bad input and say why.
+# $(call expect_failure,VARIABLES,SCRIPT,LOG,PATTERN): the check must fail on a bad input, with a
+# FAIL line that matches PATTERN, so that it fails for the reason that the bad input plants.
 define expect_failure
 @if $(check_env) $(1) $(openroad_cmd) $(2) > $(3) 2>&1; then echo "$(2) passed a bad input ($(3))"; exit 1; fi
-@grep -E "^FAIL" $(3)
+@grep -E "$(4)" $(3) || { echo "$(3) failed without a line matching '$(4)'"; exit 1; }
 endef
 
 tile-check-utilization: $(CHECKS)/utilization.log
@@ -253,7 +258,7 @@ $(CHECKS)/utilization.log: build/sdm_tile/4_scan.odb build/sdm_tile/final.def sc
 tile-check-utilization-bad: build/sdm_tile/4_scan.odb tests/cases/small_core.tcl scripts/check_utilization.tcl
 	@mkdir -p $(CHECKS)
 	@$(check_env) CHECK_DEF=$(CHECKS)/small_core.def $(call run_openroad,tests/cases/small_core.tcl,$(CHECKS)/small_core.log)
-	$(call expect_failure,CHECK_STAGE=start CHECK_DEF=$(CHECKS)/small_core.def,scripts/check_utilization.tcl,$(CHECKS)/utilization_bad.log)
+	$(call expect_failure,CHECK_STAGE=start CHECK_DEF=$(CHECKS)/small_core.def,scripts/check_utilization.tcl,$(CHECKS)/utilization_bad.log,^FAIL utilization start:)
 
 # VT MIX
 $(CHECKS)/vt_mix.log: build/sdm_tile/final.def scripts/check_vt_mix.tcl
@@ -264,7 +269,7 @@ $(CHECKS)/vt_mix.log: build/sdm_tile/final.def scripts/check_vt_mix.tcl
 tile-check-vt-bad: build/sdm_tile/final.def tests/cases/slvt_swap.tcl scripts/check_vt_mix.tcl
 	@mkdir -p $(CHECKS)
 	@$(check_env) CHECK_DEF=$(CHECKS)/slvt_swap.def $(call run_openroad,tests/cases/slvt_swap.tcl,$(CHECKS)/slvt_swap.log)
-	$(call expect_failure,CHECK_DEF=$(CHECKS)/slvt_swap.def,scripts/check_vt_mix.tcl,$(CHECKS)/vt_mix_bad.log)
+	$(call expect_failure,CHECK_DEF=$(CHECKS)/slvt_swap.def,scripts/check_vt_mix.tcl,$(CHECKS)/vt_mix_bad.log,^FAIL slvt:)
 
 # CLOCK
 # One corner a session, with the routed tile's parasitics.
@@ -281,7 +286,7 @@ tile-check-clock-bad: build/sdm_tile/final.def build/sdm_tile/final.spef tests/c
 	@$(check_env) CHECK_DEF=$(CHECKS)/slow_clock_buffer.def \
 	  $(call run_openroad,tests/cases/slow_clock_buffer.tcl,$(CHECKS)/slow_clock_buffer.log)
 	$(call expect_failure,LIB_FILES="$(LIB_FILES_ss)" CHECK_CORNER=ss CHECK_DEF=$(CHECKS)/slow_clock_buffer.def \
-	  CHECK_SPEF=build/sdm_tile/final.spef,scripts/check_clock.tcl,$(CHECKS)/clock_bad.log)
+	  CHECK_SPEF=build/sdm_tile/final.spef,scripts/check_clock.tcl,$(CHECKS)/clock_bad.log,^FAIL skew:)
 
 # SCAN SHIFT
 # The routed netlist with cell models made from the kit's Liberty and our clock gate model. Each

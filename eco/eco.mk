@@ -80,7 +80,8 @@ eco-check-frozen-bad: eco/check_frozen_list.py signoff/sdm_slice_eco.toml $(ECO)
 	@sed '0,/^  "\([^"]*\)", /s///' signoff/sdm_slice_eco.toml > build/checks_eco/short_frozen_list.toml
 	@if python3 eco/check_frozen_list.py build/checks_eco/short_frozen_list.toml $(ECO)/reports/eco_cells.rpt \
 	  > build/checks_eco/frozen_list_bad.log; then echo "the frozen list check passed a short list"; exit 1; fi
-	@grep -E "^FAIL" build/checks_eco/frozen_list_bad.log
+	@grep -E "^FAIL not listed in \[frozen\] except: " build/checks_eco/frozen_list_bad.log || \
+	  { echo "build/checks_eco/frozen_list_bad.log failed without naming the left-out cell"; exit 1; }
 
 # CONTINUOUS INTEGRATION
 # Lock, design, bench, coverage and mutants of the ECO's configuration, on the patched sources.

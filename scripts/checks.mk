@@ -214,7 +214,10 @@ slice-check-bench-bad: $(CHECK_MODELS) $(SLICE_BENCH_NETLIST) $(TILE_NETLIST) te
 	  > $(SLICE_CHECKS)/bench_bad_workload.log 2>&1; true
 	@if tclsh scripts/check_bench_figures.tcl signoff/sdm_slice.limits.toml $(SLICE_CHECKS)/bench_bad_workload.log \
 	  > $(SLICE_CHECKS)/bench_bad.log 2>&1; then echo "the figure check passed a netlist without input"; exit 1; fi
-	@grep -E "^FAIL" $(SLICE_CHECKS)/bench_bad.log
+	@grep -E "^FAIL run .*out_valid is 0, expected 1" $(SLICE_CHECKS)/bench_bad.log || \
+	  { echo "$(SLICE_CHECKS)/bench_bad.log failed without a missing output sample"; exit 1; }
+	@grep -E "^FAIL symbols_per_cycle:" $(SLICE_CHECKS)/bench_bad.log || \
+	  { echo "$(SLICE_CHECKS)/bench_bad.log failed without a throughput miss"; exit 1; }
 
 # SOURCE POINTS OF THE DROP RUN
 # The [power] section of the top's sign-off configuration is written by scripts/bump_sources.py
