@@ -41,6 +41,14 @@ Release 1.1 is commit 90ca91f, and later commits change only documents. Its sign
 
 The project's checks on the ECO's layout (``make eco-checks``, ``make eco-checks-bad``, ``make eco-check-frozen``, ``make eco-bench-bad``) all passed, and every bad input failed. Flat timing gave setup +43.3 ps at SS and hold +1.7 ps at FF, with skew of 52.5 and 31.7 ps (47.6 and 26.7 ps at the tile boundary). SLVT is 6.8% of the top's cells and 8.3% of the slice's, the channels are 11.772 and 11.880 um, and the 32 scan chains hold 1,293 to 1,295 flops. The netlist bench gave 2.000 symbols a cycle across a page swap, a latency of 14 and a pass-through of 2, the four-state reset check found ``out_llr`` zero in all 78 cycles with ``out_valid`` low, and the exhaustive quantizer run passed all 524,288 pairs on the ECO's netlist.
 
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 90ca91f, on 8 threads, ended with exit 0 after 4 hours 37 minutes (runs/eco_release_1_1.rst, Clean-clone run of make signoff). It rebuilt the tile, release 1.0's top and the ECO to the final DEFs of the release layouts (b8d21be3, 978430d8, 87879ff9), and each sign-off run passed with the release bars and found its recorded figures (record 17 of 17):
+
+    SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sdm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS sdm_slice_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every project check of the three passed with the figures given above and in release 1.0's notes, and every bad input failed.
+
 Release 1.0
 -----------
 
@@ -186,7 +194,7 @@ Not run or not checked
 
 - The tile's Liberty is not compared with its own timing, and neither level's ``shift`` or TT Liberty with flat timing.
 - The SPEF files are read back at SS only, and the hand-off SDC is compared with the project's at SS only.
-- ``make signoff`` was not run in a clean clone on the release layouts. A clean clone of commit 0353588 rebuilt both levels to the same final DEF, netlist and SPEF files as the sign-off runs read (checksums), and run 6 had reproduced run 5's layout and figures that way.
+- ``make signoff`` was not run in a clean clone on the release layouts at release 1.0. A clean clone of commit 0353588 rebuilt both levels to the same final DEF, netlist and SPEF files as the sign-off runs read (checksums), and run 6 had reproduced run 5's layout and figures that way. The clean-clone run of release 1.1 (Release 1.1 above) has since rebuilt release 1.0's layouts to their checksums and passed sign-off on both of its levels with the release bars.
 - The views have not been read by a chip-level flow. The GDS copies are byte for byte the files that the levels' sign-off runs read, and are not checked again by DRC or LVS here.
 - The abstracts carry no antenna data, since the kit has no antenna rules.
 - The netlists are not simulated as views. They are the files that the project's own checks (``scripts/checks.mk``) simulate.

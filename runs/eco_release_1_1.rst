@@ -155,10 +155,49 @@ The flat hold figure at FF falls by 0.3 ps on the same path, from ``dfb_in[365]`
 
 The patched reset check fails on release 1.0's RTL with 78 LLR faults and no control fault (``make eco-check-reset-llr-bad``), and with the control line's reset removed it reports ``out_valid`` first (``make eco-check-reset-bad``).
 
-Not run
--------
+Clean-clone run of make signoff
+-------------------------------
 
-``make signoff`` from a clean clone of release 1.1 was not run. By the times of its parts here it takes about seven hours, and the two whole runs of the ECO took the session's time. Its parts ran: the layouts of both levels rebuilt from committed files to release 1.0's checksums, the ECO stage repeated to the same DEF, the tile's sign-off passed again on today's rebuild, and the ECO's sign-off and checks ran as above. Figures that cross a table macro rest on its typical-only Liberty and are estimates.
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean clone of the release commit 90ca91f, with an empty build folder and the default of 8 threads, as a new user would run it. It ended with exit 0 after 4 hours 37 minutes. The steps ran one after the other. Beside it ran a pass of CI's steps in another clone during the top's layout and the first 17 minutes of the top's sign-off, a CI run on a clean clone (13 minutes, both on 8 threads) during the top's checks, and two one-minute checks of its logs.
+
+.. list-table:: make signoff SIGNOFF_FLAGS=--release in a clean clone of 90ca91f
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Tile: synthesis to GDS
+     - 1 min
+     - final DEF b8d21be3, release 1.0's
+   * - ``tile-signoff``
+     - 10 min
+     - SIGNOFF PASS sdm_tile: 28 passed, record 17 of 17; setup +50.7 ps, hold +7.7 ps, 8.61 mW (runs/signoff/sdm_tile_clean_clone.txt)
+   * - Tile views and the top: synthesis to GDS
+     - 4 min
+     - final DEF 978430d8, release 1.0's
+   * - ``slice-signoff`` (release 1.0)
+     - 1 h 14 min
+     - SIGNOFF PASS sdm_slice: 30 passed, record 17 of 17; setup +70.7 ps, hold +5.5 ps, 7,807.9 um2, 226.9 mW, drop 1.73% on VDD (runs/signoff/sdm_slice_clean_clone.txt)
+   * - ECO stage
+     - under 1 min
+     - 96 hold gates replaced, 0 cells removed; final DEF 87879ff9, the DEF of the ECO's sign-off runs 1 and 2
+   * - ``eco-signoff`` (release 1.1)
+     - 1 h 6 min
+     - SIGNOFF PASS sdm_slice_eco: 31 passed, record 17 of 17, frozen 6 of 6, goals 8 of 8; setup +70.7 ps, hold +5.4 ps, 7,804.5 um2, 226.9 mW, drop 1.73% on VDD (runs/signoff/sdm_slice_eco_clean_clone.txt)
+   * - ``tile-checks``, ``tile-checks-bad``
+     - 2 min
+     - start utilization 56.02%, SLVT 8.6%, insertion 163.1 and 93.6 ps, skew 13.7 and 9.8 ps at SS and FF, 2 chains of 1,140 flops; every bad input failed
+   * - ``slice-checks``, ``slice-checks-bad`` (release 1.0)
+     - 59 min
+     - flat setup +43.3 ps at SS, hold +2.0 ps at FF, skew 52.5 and 31.7 ps (47.6 and 26.7 ps at the tile boundary), channels 11.772 and 11.880 um, SLVT 6.8% and 8.3%, 32 chains of 1,293 to 1,295 flops, netlist bench 2.000, 14 and 2, quantizer 524,288 pairs; every bad input failed
+   * - ``eco-check-frozen``, ``eco-bench`` and their bad inputs
+     - under 1 min
+     - frozen list of 96 cells; nine bench tests on the patched RTL; the patched bench failed on release 1.0's RTL at cycle 2
+   * - ``eco-checks``, ``eco-checks-bad`` (release 1.1)
+     - 59 min
+     - flat setup +43.3 ps at SS, hold +1.7 ps at FF, skew 52.5 and 31.7 ps (47.6 and 26.7 ps at the tile boundary), channels 11.772 and 11.880 um, SLVT 6.8% and 8.3%, 32 chains of 1,293 to 1,295 flops, ``out_llr`` zero in all 78 cycles with ``out_valid`` low in the four-state reset check, netlist bench 2.000, 14 and 2, quantizer 524,288 pairs; every bad input failed
+
+Every figure equals the README's and the records' above: the record check of each sign-off run found the figures of runs/signoff.csv, and the project checks gave the values recorded in this file, in runs/slice_first_signoff.rst and in runs/tile_first_route.rst. The two top runs took about half the time that runs 1 and 2 took here, which ran beside other work on 10 and 12 threads. Figures that cross a table macro rest on its typical-only Liberty and are estimates.
 
 The patched bench
 -----------------

@@ -216,3 +216,33 @@ Each row is one run that decided something. Figures are at SS with 5% derates an
      - routed clean
      - 0 markers
      - 65,702 cells
+   * - Release 1.1: make signoff in a clean clone, tile
+     - tile
+     - 90ca91f
+     - rebuilt to DEF b8d21be3, sign-off with the release bars, record 17 of 17, SIGNOFF PASS
+     - +50.7
+     - 0
+     - +7.7 at FF
+     - routed clean
+     - 0 markers
+     - 2,883.6
+   * - Release 1.1: make signoff in a clean clone, top of release 1.0
+     - top
+     - 90ca91f
+     - rebuilt to DEF 978430d8, sign-off with the release bars, record 17 of 17, SIGNOFF PASS
+     - +70.7
+     - 0
+     - +5.5 at FF
+     - routed clean
+     - 0 markers
+     - 7,807.9
+   * - Release 1.1: make signoff in a clean clone, ECO
+     - top
+     - 90ca91f
+     - ECO stage to DEF 87879ff9, sign-off with the release bars, frozen, goals, record 17 of 17, SIGNOFF PASS
+     - +70.7
+     - 0
+     - +5.4 at FF
+     - routed clean
+     - 0 markers
+     - 7,804.5

@@ -12,7 +12,7 @@ The design has two levels: `sdm_tile` (16 constellation points with their distan
 Status
 ------
 
-**Release 1.1: the top's ECO signed off; release 1.0 as before.** Release 1.1 is commit 90ca91f, and later commits change only documents. Its sign-off runs were made at c68028d, and the commits between add the reset check patch, the checks' make files and CI, none of which sign-off reads. From it, `out_llr` is zero in every cycle in which `out_valid` is low (in `func`, from the first core edge on), where release 1.0 held the last LLRs. Ports, outline, latency, register map, pass-through, scan chains, clock trees and the tile are those of release 1.0. The change is an ECO of release 1.0's routed top ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)): `make eco-gds` replaces the hold gate before each of the 96 output flops by a two-input gate in its place (82 AND2x2, 14 NOR2x1), routes the 298 changed nets again and moves no other cell. The RTL, model, bench and reset check changes are patches in [eco/](eco/), which make applies to a copy of the sources, so release 1.0 still builds from its own sources.
+**Release 1.1: the top's ECO signed off; release 1.0 as before.** Release 1.1 is commit 90ca91f, and later commits change only documents and the bad-input rules of the project's checks, which no layout or sign-off run reads. Its sign-off runs were made at c68028d, and the commits between add the reset check patch, the checks' make files and CI, none of which sign-off reads. From it, `out_llr` is zero in every cycle in which `out_valid` is low (in `func`, from the first core edge on), where release 1.0 held the last LLRs. Ports, outline, latency, register map, pass-through, scan chains, clock trees and the tile are those of release 1.0. The change is an ECO of release 1.0's routed top ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)): `make eco-gds` replaces the hold gate before each of the 96 output flops by a two-input gate in its place (82 AND2x2, 14 NOR2x1), routes the 298 changed nets again and moves no other cell. The RTL, model, bench and reset check changes are patches in [eco/](eco/), which make applies to a copy of the sources, so release 1.0 still builds from its own sources.
 
 The ECO's configuration ([signoff/sdm_slice_eco.toml](signoff/sdm_slice_eco.toml)) includes the top's locked limits unchanged, with a frozen table against release 1.0's routed top (pins, pin order, outline, clock tree, placement) and goals of at most 96 cells added, 96 removed and none moved. Run 1 wrote its figures to [runs/signoff.csv](runs/signoff.csv), and run 2 with the release bars found them:
 
@@ -45,14 +45,16 @@ Release 1.0 (commit cf5cbea, layouts by the flow of d69ca96 and 8b27d8c) stays s
 
 Closed in release 1.1:
 
+- `make signoff SIGNOFF_FLAGS=--release` in a clean clone of the release commit 90ca91f ended with exit 0 after 4 hours 37 minutes on 8 threads. It rebuilt both levels of release 1.0 and the ECO to the release layouts' checksums (final DEFs b8d21be3, 978430d8 and 87879ff9), gave SIGNOFF PASS for the tile (28 passed), release 1.0's top (30) and release 1.1's top (31), each with its record check at 17 of 17, and every project check passed with the figures above while every bad input failed ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst), Clean-clone run of make signoff; excerpts in [runs/signoff/](runs/signoff/)).
 - `out_llr` is zero while `out_valid` is low, checked in every cycle of every bench test, seen to fail on release 1.0's RTL (`make eco-bench-bad`), and held known and zero after reset by the four-state check (review rows E1 to E5 in [doc/design_review.rst](doc/design_review.rst)).
 - Equivalence of the ECO's netlist: equiv against release 1.0's synthesized netlist with the same edit proves every point, rtl against the patched RTL passes (37 quantizer points on random cycles, as in 1.0), and the exhaustive quantizer run passes on the ECO's netlist.
 - Two sign-off excerpts of release 1.0 no longer quote a folder outside the repository, and the picture above is 800 px wide.
+- Each bad-input check of the tile's floorplan, utilization, Vt mix and clock, of the top's bench figures and of the ECO's frozen list now requires the FAIL line that its bad input is written to cause, where it took any FAIL line before; each was seen to fail with a wrong pattern or on a passing log, and the clean-clone run's logs hold the expected lines.
 
 Open items
 ----------
 
-- `make signoff` was not run from a clean clone of release 1.1: by the times of its parts here (the tile's sign-off 30 minutes, each top's 2 hours 20 minutes, the checks of both tops about 2 hours, the layouts 12 minutes) it takes about seven hours, which did not fit beside the ECO's two whole runs. Its parts ran in the project's folder and in a clone of the release's sources (see above), and release 1.0's layouts rebuilt from committed files to the same checksums.
+- CI's own run of 76cb8e8 took 25 minutes, over its 20-minute aim, where a clean clone here took 13 (above). Its longest step here is the function runs of both tops side by side (8 minutes); the cause of the difference on CI's machine is not known.
 - The 30 ps skew aim at the tile boundary is missed (47.6 ps at SS; 26.7 ps at FF meets it); the limit of 100 ps is met. The attempts and what limits it are in [runs/slice_clock.rst](runs/slice_clock.rst).
 - The bump sites are the block's assumption until the chip's bump map is known; the drop run must be repeated with the chip's sites.
 - Neither sign-off nor the flow's final timing models crosstalk.
@@ -69,7 +71,7 @@ The test command, which CI runs on a clean clone:
 
     make ci
 
-It runs the bench, coverage and mutants of both levels under the sign-off command, and of release 1.1's configuration on the patched sources beside release 1.0's, the tile's flow with its equivalence proof, early sign-off run and own checks (each also on a bad input), the top's synthesis with its early sign-off run, the four-state reset check of both releases, the check of the drop run's source points against their generator, the exhaustive quantizer run on the RTL, the tile's own bench and release 1.1's bench on release 1.0's RTL (each with its bad input), and ends with a line `CI: N passed, M failed`. A clean clone of commit 90ca91f passed all 19 steps in 29 minutes on 8 threads, beside a sign-off run on 12.
+It runs the bench, coverage and mutants of both levels under the sign-off command, and of release 1.1's configuration on the patched sources beside release 1.0's, the tile's flow with its equivalence proof, early sign-off run and own checks (each also on a bad input), the top's synthesis with its early sign-off run, the four-state reset check of both releases, the check of the drop run's source points against their generator, the exhaustive quantizer run on the RTL, the tile's own bench and release 1.1's bench on release 1.0's RTL (each with its bad input), and ends with a line `CI: N passed, M failed`. A clean clone of commit 76cb8e8 with the bad-input rules of the next commit passed all 19 steps in 13 minutes on 8 threads here, beside the one-thread checks of a `make signoff` run; CI's own run of 76cb8e8 took 25 minutes.
 
 Other targets:
 
