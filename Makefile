@@ -64,9 +64,11 @@ include eco/eco.mk
 include eco/bench.mk
 include eco/views.mk
 include eco/checks.mk
+include flow/sdm_tile_1250/tile.mk
+include flow/sdm_slice_1250/slice.mk
 
 # Environment of every step of one level, from the level's name ($*).
-level_env = DESIGN_NAME=$* \
+level_env = DESIGN_NAME=$(or $(DESIGN_$*),$*) \
             RTL_FILES="$(RTL_$*)" \
             SDC_FILE=$(CURDIR)/$(SDC_$*) \
             FLOW_DIR=$(CURDIR)/flow/$* \
@@ -77,7 +79,7 @@ level_env = DESIGN_NAME=$* \
 # The settings that the steps take from this file go into build/LEVEL/flow.env when make reads
 # it, and that file changes only with them, so that a step is redone when one of them changes
 # and not on every edit of the Makefile.
-LEVELS := sdm_tile sdm_slice
+LEVELS := sdm_tile sdm_slice sdm_tile_1250 sdm_slice_1250
 flow_env = "$(RTL_$(1))" "$(LIB_FILES_ss)" "$(LIB_FILES_ff)" "$(SC_LEF)" "$(DONT_USE_CELLS)" \
            "$(SYNTH_DONT_USE_CELLS)" "$(NUM_CORES)"
 $(foreach level,$(LEVELS),$(shell mkdir -p build/$(level) && \
@@ -158,8 +160,9 @@ build/%/final.def build/%/final.v build/%/final.spef build/%/final.sdc: build/%/
 # The routed DEF with the kit's cell layouts; the tile holds no macro.
 build/%/final.gds: build/%/final.def flow/common/stream.py
 	@echo "$@"; klayout -zz -r flow/common/stream.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF)" \
-	  -rd gds="$(SC_GDS)" -rd routed=$< -rd top=$* -rd out=$@ > build/$*/logs/8_gds.log 2>&1 || \
+	  -rd gds="$(SC_GDS)" -rd routed=$< -rd top=$(or $(DESIGN_$*),$*) -rd out=$@ > build/$*/logs/8_gds.log 2>&1 || \
 	  { tail -n 20 build/$*/logs/8_gds.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; tail -n 20 build/$*/logs/8_gds.log; exit 1; }
 	@tail -n 1 build/$*/logs/8_gds.log
 
 # HAND-OFF VIEWS
@@ -170,7 +173,7 @@ define make_view
 @mkdir -p build/$*/views
 @echo "$@"; $(level_env) LIB_FILES="$(LIB_FILES_$(1))" VIEW_CORNER=$(1) BLOCK_VIEW=1 \
   $(call run_layout,flow/$*/views.tcl,build/$*/logs/9_views_$(1).log)
-@touch $@ && for view in build/$*/views/$*_$(1).lib $(if $(filter ss,$(1)),build/$*/views/$*.lef); do \
+@touch $@ && for view in build/$*/views/$(or $(DESIGN_$*),$*)_$(1).lib $(if $(filter ss,$(1)),build/$*/views/$(or $(DESIGN_$*),$*).lef); do \
   if [ -f $$view ]; then touch -r $@ $$view; fi; \
 done
 endef

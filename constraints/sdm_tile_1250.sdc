@@ -1,0 +1,116 @@
+# MODE
+# Sign-off sets SIGNOFF_MODE to func or shift and holds scan_en there. The flow leaves it unset and
+# times the functional clock with scan_en free, so that shift paths get hold repair as well.
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CORE CLOCK
+if {$mode eq "shift"} {
+  set period 10000
+} else {
+  set period 800
+}
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SCAN ENABLE
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  if {$mode eq "shift"} {
+    # Shift: every scan flop takes SI and every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+  } else {
+    # Capture: every flop takes D and the point-register clocks follow their write enables.
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+# PORT ENVIRONMENT
+# Inputs are driven by the top's repeaters and outputs load one gate and a short wire in the spine.
+# The timing view for the top is written without drivers, because a driver on core_clk would be
+# counted into every arc of the view.
+set_load 4 [all_outputs]
+if {![info exists ::env(BLOCK_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+# PORT BUDGETS
+# The budgets outside the tile are those of release 1.x, because they cover the top's wires and
+# repeaters, which do not change with the clock. The tile's own share is 89 ps shorter.
+# Budgets count from the mean clock arrival at the tile's registers. The figures below are SS
+# figures of the kit's LVT cells: clock to QN of DFFHQNx1 is 63 ps, BUFx4 into 16 fF is 50 ps,
+# and M4 and M5 carry about 20 ohm and 0.18 fF per um, so 80 um of repeated wire costs 60 ps.
+# For hold, the earliest change counts at FF: 31 ps of clock to QN at the top's registers, the
+# top's repeaters after them, and up to 30 ps of skew at the tile boundary taken off.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set shift_budget 4000
+
+# TABLE BUS
+# tbl_data comes from the top's stage 4 register about 250 um away: 63 ps to QN and three
+# repeated 80 um segments give 250 ps. The tile keeps 223 ps for its port buffer and up to
+# 100 um of wire to the stage 5 register, and the rest of the 550 ps covers the bus branches.
+# Even at the nearest tile the bus has about 75 ps of data delay beyond the hold time at FF,
+# so it changes no earlier than 40 ps after the edge with 30 ps of skew. Any padding belongs
+# on the shared bus in the top, not on 512 inputs in each of the 16 tiles.
+set table_inputs [get_ports {tbl_data[*]}]
+set_input_delay {*}$outside -min 40 $table_inputs
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max $shift_budget $table_inputs
+} else {
+  set_input_delay {*}$outside -max 550 $table_inputs
+}
+
+# POINT WRITE AND READ
+# The cfg inputs come from the top's point-write registers in the north part of the vertical
+# spine, up to 300 um from the farthest tile (about 290 ps). The tile keeps 323 ps for the
+# slot decode and for the cfg_wdata tree to its 320 point registers. The decode ends at the
+# clock gates, whose clock comes some 60 ps before the registers' mean, so it gets the larger
+# share.
+# cfg_rdata crosses up to 300 um of spine and a 16-way read select before the top registers
+# it (about 350 ps), and the tile keeps 273 ps from its own read register. The cfg inputs are
+# fanned out to all 16 tiles from one place, so they get the table bus's 40 ps for hold.
+set config_inputs [get_ports {cfg_we cfg_addr[*] cfg_wdata[*] cfg_wstrb[*]}]
+set config_outputs [get_ports {cfg_rdata[*]}]
+set_input_delay {*}$outside -min 40 $config_inputs
+set_output_delay {*}$outside -min 0 $config_outputs
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max $shift_budget $config_inputs
+  set_output_delay {*}$outside -max $shift_budget $config_outputs
+} else {
+  set_input_delay {*}$outside -max 450 $config_inputs
+  set_output_delay {*}$outside -max 500 $config_outputs
+}
+
+# RESULTS
+# res_data feeds two merge levels in the spine before the stage 9 register, about 600 ps.
+set result_outputs [get_ports {res_data[*]}]
+set_output_delay {*}$outside -min 0 $result_outputs
+if {$mode eq "shift"} {
+  set_output_delay {*}$outside -max $shift_budget $result_outputs
+} else {
+  set_output_delay {*}$outside -max 600 $result_outputs
+}
+
+# SCAN
+# Shift runs at 100 MHz with 4 ns outside on every port, as at the top's scan ports. In
+# functional timing the scan ports take 445 ps, as the top's do.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max $shift_budget $scan_inputs
+  set_output_delay {*}$outside -max $shift_budget $scan_outputs
+} else {
+  set_input_delay {*}$outside -max 445 $scan_inputs
+  set_output_delay {*}$outside -max 445 $scan_outputs
+}
