@@ -123,10 +123,36 @@ RELEASE_DEFS := build/sdm_tile/final.def=b8d21be38db6b9601cdfba6de4422b13 \
                 build/sdm_slice/final.def=978430d8638ed869b4b6da809f543ae0 \
                 build/sdm_slice_eco/final.def=87879ff998ae373e0338954afad08fc1
 
-.PHONY: release-checksums
+# $(call compare_checksums,FILE=MD5 ...)
+define compare_checksums
+status=0; for pair in $(1); do \
+  file=$${pair%%=*}; expected=$${pair#*=}; actual=$$(md5sum $$file | cut -d' ' -f1); \
+  if [ "$$actual" = "$$expected" ]; then echo "PASS $$file $$actual"; \
+  else echo "FAIL $$file $$actual, released $$expected"; status=1; fi; \
+done; exit $$status
+endef
+
+.PHONY: release-checksums release-checksums-bad
 release-checksums: build/sdm_tile/final.def build/sdm_slice/final.def build/sdm_slice_eco/final.def
-	@status=0; for pair in $(RELEASE_DEFS); do \
-	  file=$${pair%%=*}; expected=$${pair#*=}; actual=$$(md5sum $$file | cut -d' ' -f1); \
-	  if [ "$$actual" = "$$expected" ]; then echo "PASS $$file $$actual"; \
-	  else echo "FAIL $$file $$actual, released $$expected"; status=1; fi; \
-	done; exit $$status
+	@$(call compare_checksums,$(RELEASE_DEFS))
+
+# The bad input: release 1.0's tile held against the checksum of release 1.0's top.
+release-checksums-bad: build/sdm_tile/final.def
+	@if ( $(call compare_checksums,build/sdm_tile/final.def=978430d8638ed869b4b6da809f543ae0) ) \
+	  > build/release_checksums_bad.log 2>&1; then echo "release-checksums passed a bad input"; exit 1; fi
+	@grep -E "^FAIL build/sdm_tile/final.def " build/release_checksums_bad.log
+
+# CONTINUOUS INTEGRATION
+# The function checks read the patched sources.
+ci-function-sdm_slice_1250: $(ECO_SRC)/applied
+
+# CROSSTALK ESTIMATE
+# As the tile's (build/sdm_slice_1250/reports/8_final_crosstalk.rpt). Not a sign-off figure.
+.PHONY: slice-1250-crosstalk
+slice-1250-crosstalk: $(SLICE_1250)/reports/8_final_crosstalk.rpt
+
+$(SLICE_1250)/reports/8_final_crosstalk.rpt: build/%/reports/8_final_crosstalk.rpt: build/%/8_final.odb build/%/final.spef \
+                                             flow/common/crosstalk.tcl tools/hooks/crosstalk_estimate.tcl
+	@echo "$@"; $(level_env) $(slice_1250_two_corners) \
+	  $(call run_layout,flow/common/crosstalk.tcl,build/$*/logs/9_crosstalk.log)
+	@grep "^corner" $@

@@ -69,3 +69,18 @@ $(TILE_1250)/6_cts.odb: flow/sdm_tile/cts.tcl flow/sdm_tile/settings.tcl
 $(TILE_1250)/7_route.odb: flow/sdm_tile/route.tcl flow/sdm_tile/settings.tcl
 $(TILE_1250)/8_final.odb: flow/sdm_tile/finish.tcl flow/sdm_tile/settings.tcl
 $(TILE_1250)/views/ss.done $(TILE_1250)/views/ff.done $(TILE_1250)/views/tt.done: flow/sdm_tile/views.tcl
+
+# CONTINUOUS INTEGRATION
+# The function checks read the patched sources.
+ci-function-sdm_tile_1250: $(ECO_SRC)/applied
+
+# CROSSTALK ESTIMATE
+# The final timing with the router's estimate of switching neighbours, setup at SS and hold at FF
+# (build/sdm_tile_1250/reports/8_final_crosstalk.rpt). Not a sign-off figure.
+.PHONY: tile-1250-crosstalk
+tile-1250-crosstalk: $(TILE_1250)/reports/8_final_crosstalk.rpt
+
+$(TILE_1250)/reports/8_final_crosstalk.rpt: build/%/reports/8_final_crosstalk.rpt: build/%/8_final.odb build/%/final.spef \
+                                            flow/common/crosstalk.tcl tools/hooks/crosstalk_estimate.tcl
+	@echo "$@"; $(level_env) $(two_corners) $(call run_layout,flow/common/crosstalk.tcl,build/$*/logs/9_crosstalk.log)
+	@grep "^corner" $@
