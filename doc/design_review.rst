@@ -1,7 +1,7 @@
 Design review
 =============
 
-Findings R1 to R12 come from the review of the plan before design work and S1 to S4 from a second review of it. P1 to P3 come from the first placement of the top, which changed the architecture and was reviewed the same way. C1 to C4 come from the closure of the signed-off top: its clock, its flow timing and the gaps that sign-off's function checks left. E1 to E5 come from the review of release 1.1, in which ``out_llr`` is zero while ``out_valid`` is low, made as an ECO of release 1.0's routed top. Each fix below is part of the specification.
+Findings R1 to R12 come from the review of the plan before design work and S1 to S4 from a second review of it. P1 to P3 come from the first placement of the top, which changed the architecture and was reviewed the same way. C1 to C4 come from the closure of the signed-off top: its clock, its flow timing and the gaps that sign-off's function checks left. E1 to E5 come from the review of release 1.1, in which ``out_llr`` is zero while ``out_valid`` is low, made as an ECO of release 1.0's routed top. Each fix below is part of the specification. The findings of release 2.0's review follow in a table of their own.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,68 @@ Findings R1 to R12 come from the review of the plan before design work and S1 to
      - minor
      - The reference is release 1.0's synthesized netlist with the layout's edit, made by the same script, so every kept cell is compared with itself; the exhaustive quantizer run is repeated on the ECO's netlist.
      - the ECO's sign-off equiv and rtl checks; ``make eco-checks`` (exhaustive quantizer run on the ECO's netlist)
+
+Release 2.0
+-----------
+
+The review of release 2.0, the 1.25 GHz speed grade, looked for faults against the budgets and at the limits, in ordinary operation and between releases. Its rows S1 to S10 are numbered apart from S1 to S4 of the plan's second review above. Each fix is part of the specification's section Release 2.0 or of the locked limits of ``sdm_tile_1250`` and ``sdm_slice_1250``. The checks and runs that cover them belong to release 2.0's build, and their results go to runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - S1
+     - Release 1.1's testbench, locked for this release, expects the output exactly 13 edges after the input edge, the page at n+1, the table rows at n+2 and the point map at n+5, and holds 16 samples in flight. One added stage fails every test on its first valid sample, so neither the bound of 18 cycles nor a new stage in the RTL can be used to gain time. Found by both reviewers.
+     - serious
+     - No stage is added. The latency of 14 cycles and every port offset stay those of release 1.x, and RTL changes only restructure logic inside a stage.
+     - the locked bench on release 2.0's RTL (bench item of the ``sdm_slice_1250`` sign-off run) and on its netlist (gate-level bench of the same run), latency figure 14
+   * - S2
+     - The top's sign-off finds a hardened level's run by its GDS under build/signoff. At 800 ps it would either fail the levels check, with a new tile GDS and no run that matches it, or pass on release 1.x's tile run at 889 ps, which is 38 ps short at 800 ps and gives the drop run tile power 10% too low.
+     - serious
+     - The top's configuration takes the views and GDS of the release 2.0 tile and names that tile's own sign-off report.
+     - levels item of the ``sdm_slice_1250`` sign-off run, naming the ``sdm_tile_1250`` run, and the drop figures of the same run
+   * - S3
+     - Release 1.1's patches are taken from ``eco/*.patch``, and its frozen exceptions name 96 generated cells of release 1.0's netlist. A release 2.0 patch in eco/, or an edit to a file that release 1.0's stages read (its SDC periods, its synthesis settings, the common clock script), changes 1.0's netlist names or 1.1's sources. Release 1.1's frozen check and the three DEF checksums then fail.
+     - serious
+     - Release 2.0 has its own build folders, constraints and settings, and any patches of its own go in a folder of their own. No file that release 1.0's stages or release 1.1's patches read is changed.
+     - ``make release-checksums``, a step of ``make signoff``: the final DEFs of releases 1.0 and 1.1 keep the checksums b8d21be3 (tile), 978430d8 (top) and 87879ff9 (ECO)
+   * - S4
+     - A frozen table against a rebuilt release 1.0 DEF still passes when a floorplan edit has moved the pins of both layouts. Pins, pin order and outline alone also leave the port list and the M9 supply straps, where the chip's bumps land, unchecked, and the clock balance point can move.
+     - serious
+     - The checksum of the start DEF is checked before sign-off, and the frozen table keeps ports, pins, pin order, outline and the M9 layer. The integration notes give the new clock insertion delay.
+     - frozen item of the ``sdm_slice_1250`` run (ports, pins, pin order, outline, M9), after the checksum check of the start DEF; integration notes
+   * - S5
+     - The tile's core is 4,851 um\ :sup:`2`, and its start at 56.02% leaves about 23 um\ :sup:`2` (under 1%) before the start band of 55.5 to 56.5% fails. Mapped again for 800 ps and 5% larger, the tile would start near 58.8%, so the fixed outline and the 56% start rule out a new synthesis as the main lever. Found by both reviewers.
+     - serious
+     - The tile closes by Vt swaps (same footprints in the kit), sizing after the start, its own clock tree and restructuring inside a stage. It starts from release 1.x's synthesized netlist, within the start band.
+     - utilization check of the release 2.0 tile at the start and after routing; the ``sdm_tile_1250`` sign-off run
+   * - S6
+     - The plan kept the neighbours' budgets because the neighbours stay, but cut the resets and scan ports from 445 to 400 ps, although the chip's reset controller stays too. The path from ``core_rst_n`` to the control line took 346.8 ps in release 1.x. With the chip still at 445 ps it misses by 18.8 ps at 800 ps, while sign-off at 400 ps would show +26 ps.
+     - serious
+     - The resets and scan ports keep 445 ps in ``func``, ``axi_rst_n`` included, and the reset path is made about 20 ps shorter.
+     - sdc and slack items of the ``sdm_slice_1250`` run; the flat timing check at 800 ps
+   * - S7
+     - The plan said that release 1.x was mapped for 889 ps. The top was mapped with 150 ps of setup margin (712 ps), so a new target of 800 ps gains nothing there.
+     - minor
+     - The specification gives each level's synthesis target as built.
+     - synthesis log of each level
+   * - S8
+     - The clock-tree lever aimed at the paths from the tiles to the centre, which keep at least 53 ps at 800 ps. The failing paths lie inside a tile, where the clock is common down to the tile pin and 152 ps of tree lie below it.
+     - minor
+     - The lever is the tile's own tree and useful skew between the tile's stages.
+     - tile path reports before and after in the run record Release 2.0 tile: closing at 800 ps
+   * - S9
+     - The macro's Liberty power already follows the clock, so scaling the requirements' 2.5 mW per macro to 2.8 mW is stricter than the figure as stated.
+     - minor
+     - 2.8 mW is kept as a deliberate margin, and the specification says so.
+     - drop run of ``sdm_slice_1250``
+   * - S10
+     - The plan named the reset inputs as the tightest budget. The tightest is ``axi_rst_n`` through to the ready outputs, 1,600 - 445 - 890 - 27 = 238 ps, where the path took 221 ps in release 1.x.
+     - minor
+     - The specification lists it with the other margins at 800 ps.
+     - slack item of the ``sdm_slice_1250`` run and its output path report

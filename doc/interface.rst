@@ -15,6 +15,8 @@ Clocks and edges
 - An input sampled at edge n is the value it holds in the cycle that ends at edge n.
 - A handshake completes at the edge that samples valid and ready both high. An output that is set after ``axi_clk`` edge n can therefore complete a handshake at edge n+2 at the earliest.
 
+Release 2.0, the 1.25 GHz speed grade, differs at the ports only in the clock periods: ``core_clk`` has 800 ps and ``axi_clk`` 1,600 ps, divided and aligned as above. Every port, budget and cycle offset in this document is that of release 1.1.
+
 
 Ports
 -----

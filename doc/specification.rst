@@ -1,7 +1,7 @@
 Turquoise-SDM slice specification
 =================================
 
-The slice is the soft demapper for one share of a dual-polarization coherent line. In every core cycle it takes two 4D symbols, quantizes their components, looks up partial distances in double-buffered tables, finds the nearest of 256 constellation points together with the counter-minimum of each label bit, and delivers 16 six-bit LLRs. It runs at 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C) in ASAP7, so it sustains 2.25 G symbols/s. The chip carries 60 slices for one line.
+The slice is the soft demapper for one share of a dual-polarization coherent line. In every core cycle it takes two 4D symbols, quantizes their components, looks up partial distances in double-buffered tables, finds the nearest of 256 constellation points together with the counter-minimum of each label bit, and delivers 16 six-bit LLRs. It runs at 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C) in ASAP7, so it sustains 2.25 G symbols/s. The chip carries 60 slices for one line. Release 2.0 is a speed grade of the same slice at 1.25 GHz (800 ps), described under Release 2.0.
 
 We harden the slice in two levels:
 
@@ -255,7 +255,7 @@ Clocks and resets
      - 1778 ps
      - the AXI4-Lite slave and the macros' write ports (``wclk``, through one clock gate per macro)
 
-``axi_clk`` is ``core_clk`` divided by two outside the block, with its rising edges on every second rising edge of ``core_clk``. It enters on a separate port because the register port runs on it and the master on the register bus must see the same edge.
+``axi_clk`` is ``core_clk`` divided by two outside the block, with its rising edges on every second rising edge of ``core_clk``. It enters on a separate port because the register port runs on it and the master on the register bus must see the same edge. Release 2.0 runs the two clocks at 800 and 1,600 ps.
 
 The configuration registers (``CTRL``, the gains and the shifts) are in the core domain, so that nothing on the AXI side can change what a sample in flight uses. A register access crosses as a synchronous transfer. The slave holds the request for one ``axi_clk`` cycle, the core side acts on it at the one core edge in the middle of that cycle, and the answer is taken at the next ``axi_clk`` edge. Every path between the clocks is therefore one core period long and is timed like any other path. There is no synchronizer.
 
@@ -527,6 +527,153 @@ Release 1.1 is a functional ECO of release 1.0's routed top. In mode ``func`` an
 - Ports, the 14-cycle latency, the register map, the pass-through and the tile are unchanged.
 
 The interface document gives the outputs of both releases case by case. Release 1.0's sources stay as they are and still build. The RTL, model and testbench changes are patches in eco/, which ``make eco-src`` applies to a copy of the sources, and the patched testbench is seen to fail on release 1.0's RTL (``make eco-bench-bad``).
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz speed grade of the slice, 800 ps at SS, 0.63 V and 100 C. It carries 2.5 G symbols/s, and the chip's 60 slices then serve a 150-GBd line. It drops into the chip floorplan of release 1.x unchanged, and its function is that of release 1.1. The two levels are signed off in configurations of their own, ``sdm_tile_1250`` and ``sdm_slice_1250``, and release 2.0 has its own build folders, constraints and settings. Nothing that release 1.0's stages or release 1.1's patches read is changed, and both releases keep building to their final DEF checksums from the same checkout.
+
+The figures of release 1.x below come from its runs. Release 2.0 has no measured figures yet.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the clock periods change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.x
+     - Release 2.0
+   * - ``core_clk``
+     - 889 ps
+     - 800 ps
+   * - ``axi_clk``
+     - 1,778 ps
+     - 1,600 ps, ``core_clk`` divided by two
+   * - Both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, setup and hold
+     - 27 and 8 ps
+     - 27 and 8 ps
+   * - Budgets in ``func``: west, east, pass-through, register port
+     - 360, 440, 400/400, 890/890 ps
+     - 360, 440, 400/400, 890/890 ps
+   * - Budgets in ``func``: resets and scan ports, ``axi_rst_n`` included
+     - 445 ps
+     - 445 ps
+
+The uncertainty stays because the jitter of the clock source does not scale with the period. The budgets stay because the neighbours, the chip's reset and test controllers and the wires to them are those of release 1.x.
+
+At 800 ps the budgets leave these times inside the slice, after the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Path
+     - Derivation
+     - Time
+   * - West pins to stage 0
+     - 800 - 360 - 27
+     - 413 ps
+   * - Stage 13 to the east pins
+     - 800 - 440 - 27
+     - 333 ps
+   * - North pins to pass-through stage 1
+     - 800 - 400 - 27
+     - 373 ps
+   * - Pass-through stage 2 to the south pins
+     - 800 - 400 - 27
+     - 373 ps
+   * - Register port, against ``axi_clk``
+     - 1,600 - 890 - 27
+     - 683 ps
+   * - Reset inputs to their registers
+     - 800 - 445 - 27
+     - 328 ps
+   * - ``axi_rst_n`` through to the ready outputs
+     - 1,600 - 445 - 890 - 27
+     - 238 ps
+
+The tightest is the path from ``axi_rst_n`` through the gating to the ready outputs. It has 238 ps, and in release 1.x it took 221 ps (+194.6 ps of output slack against 416 ps in the top's sign-off run 7). The reset path from ``core_rst_n`` to the control line took 346.8 ps in release 1.x, which is 18.8 ps over its 328 ps, so it must be made about 20 ps shorter.
+
+Static drop
+~~~~~~~~~~~
+
+Dynamic power scales with the clock. Release 1.x's drops of 0.45% in the tile (sign-off run 3) and 1.73% in the top (sign-off run 7) become about 0.50% and 1.92% at 800 ps, before any SLVT or hold cell is added. The top would then keep under a tenth of a point of its 2% in reserve, while the tile keeps half of its 1%. We move 0.2 points from the tile to the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Share of the 3% per rail
+     - Release 1.x
+     - Release 2.0
+   * - Tile, from its M6 supply pins
+     - 1%
+     - 0.8%
+   * - Top, from the bump sites
+     - 2%
+     - 2.2%
+   * - Sum per rail
+     - 3%
+     - 3%
+
+The top's drop run counts 2.8 mW for each table macro, the 2.5 mW of release 1.x scaled with the read rate (2.5 x 1.25 / 1.125 = 2.78 mW). The macro's Liberty power already follows the clock, so this is stricter than the requirement's figure. We keep it as a deliberate margin.
+
+Closing at 800 ps
+~~~~~~~~~~~~~~~~~
+
+A period 89 ps shorter turns the worst setup slack of release 1.x negative at both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Timing
+     - Run
+     - At 889 ps
+     - At 800 ps
+     - Worst path
+   * - Tile
+     - tile sign-off run 3
+     - +50.7 ps
+     - -38 ps
+     - inside the tile
+   * - Top
+     - top sign-off run 7
+     - +70.7 ps
+     - -18 ps
+     - gain register to a quantizer bin register
+   * - Both levels flat
+     - flat timing on run 7's layout
+     - +43.3 ps
+     - -46 ps
+     - inside a tile
+
+The tile's and the flat worst paths lie inside a tile, where the clock is common down to the tile's clock pin. The paths from the tiles to the centre keep at least 53 ps at 800 ps, and the top's own deficit lies in its centre logic. The top's clock tree is therefore no lever. We take the time from these levers, in this order:
+
+#. Vt swaps to SLVT. In the kit a cell's SLVT and LVT variants share one footprint, so a swap costs no area. The slice is at 8.3% SLVT in release 1.1, against the limit of 28%. Each swap costs hold at FF, where release 1.1 keeps +7.7 ps in the tile, +5.4 ps in the top and +1.7 ps flat, so hold repair follows.
+#. Sizing and buffering after the start, within the tile's routing room.
+#. The tile's own clock tree, and useful skew between the tile's stages. The tree has 152 ps below the tile pin, so OCV costs at most about 15 ps on a path inside the tile.
+#. Restructuring inside a stage, for example the level decode ahead of the distance adder, where every port keeps its cycle behaviour.
+
+Synthesis is not among them. The tile was mapped for 889 ps, and the top with 150 ps of setup margin beyond the uncertainty (712 ps), so a new target of 800 ps gains the top nothing. The tile's core is 4,851 um\ :sup:`2`, and its start must stay in the band of 55.5 to 56.5% (56.02% in release 1.x), which leaves about 23 um\ :sup:`2` for growth. The release 2.0 tile therefore starts from release 1.x's synthesized netlist.
+
+What stays
+~~~~~~~~~~
+
+- The function of release 1.1, with ``out_llr`` zero while ``out_valid`` is low.
+- The ports, the register map, the pass-through and the 14-cycle latency, with every port offset of the interface document. No stage is added, and release 1.1's testbench checks the offsets unchanged.
+- The outlines, 444.852 x 318.060 um for the top and 92.772 x 54.000 um for the tile, the tile's 56% start, and the top's floorplan with its 12 um channels.
+- The pins and their order on both levels, and the supply straps on M9 on which the chip's bumps land.
+- The layers, M1 to M6 in the tile and up to M7 in the top, with M8 and M9 for power.
+
+The clock insertion delay can differ from release 1.x's, and the integration notes give the balance point of release 2.0.
 
 RTL freeze
 ----------
