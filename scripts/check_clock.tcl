@@ -48,15 +48,40 @@ proc verdict {name ok detail} {
   }
 }
 
-# Every driver needs its parasitics, or the arrivals below are those of an unrouted tile.
+# Every driver needs its parasitics, or the arrivals below are those of an unrouted tile. An
+# output pin that drives no net has none to have: repair leaves a full adder's sum or carry
+# open where it has rebuilt that output from other cells.
 with_output_to_variable annotation {
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
 }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   puts "FAIL parasitics: no annotation report"
   exit 1
 }
-verdict parasitics [expr {$unannotated == 0}] "$unannotated drivers without parasitics from $spef_file"
+set unannotated 0
+set unconnected 0
+set lines [split $annotation "\n"]
+set start [lsearch -regexp $lines {Found \d+ unannotated drivers}]
+foreach line [lrange $lines [expr {$start + 1}] [expr {$start + $listed}]] {
+  set name [string trim $line]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "FAIL parasitics: unannotated driver $name not found"
+    exit 1
+  }
+  # OpenSTA gives the null object as the net of an unconnected pin.
+  set nets [get_nets -quiet -of_objects $pin]
+  if {[llength $nets] == 0 || $nets eq "NULL"} {
+    incr unconnected
+  } else {
+    incr unannotated
+    if {$unannotated <= 5} {
+      puts "unannotated driver: $name"
+    }
+  }
+}
+verdict parasitics [expr {$unannotated == 0}] \
+  "$unannotated drivers without parasitics from $spef_file ($unconnected output pins drive no net)"
 
 # ARRIVALS
 # Each register clock pin counts with the mean of its early and late arrival of the rising
