@@ -47,15 +47,15 @@ sdm_tile,wire_length_um,147427
 sdm_tile_1250,bench_dfb_latency_cycles,2
 sdm_tile_1250,bench_latency_cycles,14
 sdm_tile_1250,bench_symbols_per_cycle,2
-sdm_tile_1250,cell_area_um2,3007.01
+sdm_tile_1250,cell_area_um2,2967.02
 sdm_tile_1250,core_area_um2,4852.34
 sdm_tile_1250,die_area_um2,5009.69
 sdm_tile_1250,excepted_endpoints,0
 sdm_tile_1250,exceptions,2
-sdm_tile_1250,hold_slack_ns,0.007916
+sdm_tile_1250,hold_slack_ns,0.007944
 sdm_tile_1250,period_ns,0.8
-sdm_tile_1250,power_mw,10.0438
-sdm_tile_1250,setup_slack_ns,0.044901
+sdm_tile_1250,power_mw,9.87218
+sdm_tile_1250,setup_slack_ns,0.044684
 sdm_tile_1250,synth_cells,18467
 sdm_tile_1250,timed_endpoints,9652
-sdm_tile_1250,wire_length_um,144587
+sdm_tile_1250,wire_length_um,144476

@@ -14,9 +14,9 @@ set lengths [stitch_scan_chains $scan_chains $scan_band_height]
 puts "scan chains: $lengths"
 
 # REPAIR
-# Repair before the clock tree sizes and buffers in LVT alone. Given SLVT here, it swapped a
-# third of the cells to reach its margin on placement wires, past the limit of 28%. SLVT comes
-# in from the clock tree's repair on, where the paths are known better.
+# Repair before the clock tree keeps to LVT. Given SLVT here, it swapped a third of the cells to
+# reach its margin on placement wires, past the limit of 28%. SLVT comes in from the clock
+# tree's repair on, where the paths are known better.
 estimate_parasitics -placement
 set_dont_use $place_repair_dont_use
 buffer_ports

@@ -66,7 +66,7 @@ $(TILE_1250)/3_pdn.odb: flow/sdm_tile/pdn.tcl flow/sdm_tile/settings.tcl
 $(TILE_1250)/4_scan.odb: flow/sdm_tile/scan.tcl flow/sdm_tile/settings.tcl
 $(TILE_1250)/5_place.odb: flow/sdm_tile/settings.tcl
 $(TILE_1250)/6_cts.odb: flow/sdm_tile/cts.tcl flow/sdm_tile/settings.tcl
-$(TILE_1250)/7_route.odb: flow/sdm_tile/route.tcl flow/sdm_tile/settings.tcl
+$(TILE_1250)/7_route.odb: flow/sdm_tile/settings.tcl
 $(TILE_1250)/8_final.odb: flow/sdm_tile/finish.tcl flow/sdm_tile/settings.tcl
 $(TILE_1250)/views/ss.done $(TILE_1250)/views/ff.done $(TILE_1250)/views/tt.done: flow/sdm_tile/views.tcl
 
