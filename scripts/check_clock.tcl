@@ -69,9 +69,15 @@ foreach line [lrange $lines [expr {$start + 1}] [expr {$start + $listed}]] {
     puts "FAIL parasitics: unannotated driver $name not found"
     exit 1
   }
-  # OpenSTA gives the null object as the net of an unconnected pin.
+  # OpenSTA gives the null object as the net of an unconnected pin. A net that reaches no load
+  # has no wire either, since the router leaves a net of one pin alone.
   set nets [get_nets -quiet -of_objects $pin]
-  if {[llength $nets] == 0 || $nets eq "NULL"} {
+  set loads 0
+  if {[llength $nets] && $nets ne "NULL"} {
+    set loads [llength [get_pins -quiet -of_objects $nets -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $nets -filter "direction == output"]]
+  }
+  if {$loads == 0} {
     incr unconnected
   } else {
     incr unannotated
@@ -81,7 +87,7 @@ foreach line [lrange $lines [expr {$start + 1}] [expr {$start + $listed}]] {
   }
 }
 verdict parasitics [expr {$unannotated == 0}] \
-  "$unannotated drivers without parasitics from $spef_file ($unconnected output pins drive no net)"
+  "$unannotated drivers without parasitics from $spef_file ($unconnected output pins drive no load)"
 
 # ARRIVALS
 # Each register clock pin counts with the mean of its early and late arrival of the rising

@@ -98,9 +98,15 @@ foreach line [lrange $lines [expr {$start + 1}] [expr {$start + $listed}]] {
     puts "FAIL parasitics: unannotated driver $name not found"
     exit 1
   }
-  # OpenSTA gives the null object as the net of an unconnected pin.
+  # OpenSTA gives the null object as the net of an unconnected pin. A net that reaches no load
+  # has no wire either, since the router leaves a net of one pin alone.
   set nets [get_nets -quiet -of_objects $pin]
-  if {[llength $nets] == 0 || $nets eq "NULL"} {
+  set loads 0
+  if {[llength $nets] && $nets ne "NULL"} {
+    set loads [llength [get_pins -quiet -of_objects $nets -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $nets -filter "direction == output"]]
+  }
+  if {$loads == 0} {
     incr unconnected
   } else {
     incr unannotated
@@ -111,7 +117,7 @@ foreach line [lrange $lines [expr {$start + 1}] [expr {$start + $listed}]] {
 }
 if {$top_spef ne ""} {
   verdict parasitics [expr {$unannotated == 0}] \
-    "$unannotated drivers without parasitics ($unconnected output pins drive no net)"
+    "$unannotated drivers without parasitics ($unconnected output pins drive no load)"
 } else {
   puts "NOTE parasitics: none read for $top, whose wires count as ideal; $unannotated drivers without parasitics"
 }
