@@ -68,7 +68,7 @@ link_design $top
 read_spef $spef
 
 # An output pin that drives no net (such as the unused carry of a full adder) has nothing to
-# annotate; it is counted apart.
+# annotate; it is counted apart, as is one on a net that reaches no load, which is never routed.
 with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
@@ -83,7 +83,12 @@ set unconnected 0
 foreach line [lrange $lines [expr {$start + 1}] [expr {$start + $listed}]] {
   set name [string trim $line]
   set nets [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {[llength $nets] == 0 || $nets eq "NULL"} {
+  set loads 0
+  if {[llength $nets] && $nets ne "NULL"} {
+    set loads [llength [get_pins -quiet -of_objects $nets -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $nets -filter "direction == output"]]
+  }
+  if {$loads == 0} {
     incr unconnected
   } else {
     lappend unannotated $name
@@ -91,7 +96,7 @@ foreach line [lrange $lines [expr {$start + 1}] [expr {$start + $listed}]] {
 }
 set nets [llength [get_nets *]]
 verdict parasitics [expr {![llength $unannotated]}] \
-  "[llength $unannotated] of the drivers of $nets nets without parasitics [lrange $unannotated 0 4] ($unconnected output pins drive no net)"
+  "[llength $unannotated] of the drivers of $nets nets without parasitics [lrange $unannotated 0 4] ($unconnected output pins drive no load)"
 
 # CONSTRAINTS
 if {$reference} {
