@@ -66,6 +66,8 @@ include eco/views.mk
 include eco/checks.mk
 include flow/sdm_tile_1250/tile.mk
 include flow/sdm_slice_1250/slice.mk
+include scripts/checks_1250.mk
+include scripts/views_1250.mk
 
 # Environment of every step of one level, from the level's name ($*).
 level_env = DESIGN_NAME=$(or $(DESIGN_$*),$*) \
@@ -323,13 +325,17 @@ tile-check-scan-bad: $(SCAN)/cells.v build/sdm_tile/final.v tests/cases/short_sc
 
 # SIGN-OFF
 # A whole run takes the machine's memory for a while: one at a time. make signoff builds both
-# levels to GDS and release 1.1's ECO of the top, runs sign-off on each in turn and then the
-# project's own checks of each. SIGNOFF_FLAGS=--release adds sign-off's release bars to every run.
+# levels to GDS, release 1.1's ECO of the top and both levels of release 2.0, runs sign-off on
+# each in turn and then the project's own checks of each, and checks that release 1.0's and
+# 1.1's layouts are still the released ones. SIGNOFF_FLAGS=--release adds sign-off's release bars
+# to every run.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for step in tile-signoff slice-signoff eco-signoff tile-checks tile-checks-bad slice-checks slice-checks-bad \
-	            eco-check-frozen eco-check-frozen-bad eco-bench eco-bench-bad eco-checks eco-checks-bad; do \
+	for step in tile-signoff slice-signoff eco-signoff tile-1250-signoff slice-1250-signoff tile-checks \
+	            tile-checks-bad slice-checks slice-checks-bad eco-check-frozen eco-check-frozen-bad eco-bench \
+	            eco-bench-bad eco-checks eco-checks-bad tile-1250-checks tile-1250-checks-bad slice-1250-checks \
+	            slice-1250-checks-bad release-checksums release-checksums-bad; do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -350,33 +356,43 @@ tile-signoff-record: build/sdm_tile/final.gds build/sdm_tile/final.def
 # run, the floorplan check with its bad input, the tile's own checks with theirs, the top's
 # synthesis with its early sign-off run, the four-state reset check on the RTL and the
 # synthesized top with its bad input, and the drop run's source points with theirs. Each step
-# runs even when one before failed.
+# runs even when one before failed, and each step's time is printed.
 # Release 1.1 adds the function checks of its configuration on the patched sources, which run
 # beside release 1.0's, the patched bench on release 1.0's RTL, and the patched reset check on
 # the patched RTL with its two bad inputs.
-CI_STEPS := ci-function-tops ci-function-sdm_tile ci-tile tile-check-floorplan-bad tile-checks \
-            tile-checks-bad slice-early slice-check-reset slice-check-reset-bad slice-check-sources \
+# Release 2.0 adds the function checks of both its configurations, its tile through placement
+# with equivalence and the early run, and its top's early run. Coverage and mutants run only for
+# release 2.0's configurations, the newest, whose sources are release 1.1's.
+CI_STEPS := ci-function-tops ci-function-sdm_tile ci-function-sdm_tile_1250 ci-tile tile-check-floorplan-bad \
+            tile-checks tile-checks-bad slice-early slice-check-reset slice-check-reset-bad slice-check-sources \
             slice-check-sources-bad quantizer-exhaustive-rtl quantizer-exhaustive-rtl-bad tile-bench tile-bench-bad \
-            eco-bench-bad eco-check-reset-rtl eco-check-reset-bad eco-check-reset-llr-bad
+            eco-bench-bad eco-check-reset-rtl eco-check-reset-bad eco-check-reset-llr-bad ci-tile-1250 \
+            slice-1250-early
 
 .PHONY: ci ci-function-% ci-function-tops
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
+	  echo "== $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  echo "== $$step: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "CI: $$passed passed, $$failed failed$${failures:+ (}$${failures# }$${failures:+)}"; \
 	test $$failed -eq 0
 
 ci-function-tops:
-	+@$(MAKE) --no-print-directory -j 2 ci-function-sdm_slice ci-function-sdm_slice_eco
+	+@$(MAKE) --no-print-directory -j 3 ci-function-sdm_slice ci-function-sdm_slice_eco ci-function-sdm_slice_1250
 
-# Lock, design, bench, coverage and mutants of one level, on the sources alone.
+# Lock, design and bench of one level, on the sources alone, with coverage and mutants for the
+# newest release's configurations.
+CI_FUNCTION_CHECKS := lock,design,bench
+CI_FUNCTION_CHECKS_sdm_tile_1250 := lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS_sdm_slice_1250 := lock,design,bench,coverage,mutants
+
 ci-function-%: signoff/%.toml signoff/%.limits.toml designs/%.json
 	@mkdir -p build/ci
-	@signoff run -j $(NUM_CORES) signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/$*_function \
-	  > build/ci/$*_function.log 2>&1 || \
+	@signoff run -j $(NUM_CORES) signoff/$*.toml --only $(or $(CI_FUNCTION_CHECKS_$*),$(CI_FUNCTION_CHECKS)) \
+	  --out build/ci/$*_function > build/ci/$*_function.log 2>&1 || \
 	  { tail -n 40 build/ci/$*_function.log; exit 1; }
 	@grep -E "^(FIGURE|SIGNOFF)|figure" build/ci/$*_function.log | tail -n 5

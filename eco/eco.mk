@@ -84,12 +84,13 @@ eco-check-frozen-bad: eco/check_frozen_list.py signoff/sdm_slice_eco.toml $(ECO)
 	  { echo "build/checks_eco/frozen_list_bad.log failed without naming the left-out cell"; exit 1; }
 
 # CONTINUOUS INTEGRATION
-# Lock, design, bench, coverage and mutants of the ECO's configuration, on the patched sources.
+# Lock, design and bench of the ECO's configuration, on the patched sources. Coverage and
+# mutants of these sources run in release 2.0's configurations.
 .PHONY: ci-function-sdm_slice_eco
 ci-function-sdm_slice_eco: signoff/sdm_slice_eco.toml signoff/sdm_slice.limits.toml designs/sdm_slice_eco.json \
                            $(ECO_SRC)/applied
 	@mkdir -p build/ci
-	@signoff run -j $(NUM_CORES) signoff/sdm_slice_eco.toml --only lock,design,bench,coverage,mutants \
+	@signoff run -j $(NUM_CORES) signoff/sdm_slice_eco.toml --only lock,design,bench \
 	  --out build/ci/sdm_slice_eco_function > build/ci/sdm_slice_eco_function.log 2>&1 || \
 	  { tail -n 40 build/ci/sdm_slice_eco_function.log; exit 1; }
 	@grep -E "^(FIGURE|SIGNOFF)|figure" build/ci/sdm_slice_eco_function.log | tail -n 5

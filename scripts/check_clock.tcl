@@ -4,10 +4,11 @@
 # of that the tile keeps 20 ps of spread among its own registers. The top balances its tree
 # to the tile's insertion delay, so a later tile tree makes the top's registers later too, and
 # the 5% derates turn a tenth of that delay into skew on every path between the levels. The
-# tile's tree is held to a fifth of the period (178 ps), which costs at most 18 ps of it.
+# tile's tree is held to a fifth of the functional period (178 ps at 889 ps, 160 ps at 800 ps),
+# which costs at most a fiftieth of the period.
 set targets {
-  ss {skew 20.0 insertion 178.0}
-  ff {skew 20.0 insertion 178.0}
+  ss {skew 20.0}
+  ff {skew 20.0}
 }
 
 set corner $::env(CHECK_CORNER)
@@ -116,8 +117,9 @@ lassign [lindex $arrivals end] last last_pin
 set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 0 }]] / [llength $arrivals]}]
 puts [format "corner %s: insertion %.1f to %.1f ps, mean %.1f ps, over %d registers" \
   $corner $first $last $mean [llength $arrivals]]
-verdict insertion [expr {$last <= [dict get $target insertion]}] \
-  [format "latest %.1f ps at %s, target at most %.1f ps" $last $last_pin [dict get $target insertion]]
+set insertion_target [expr {[get_property [get_clocks core_clk] period] / 5.0}]
+verdict insertion [expr {$last <= $insertion_target}] \
+  [format "latest %.1f ps at %s, target at most %.1f ps" $last $last_pin $insertion_target]
 verdict skew [expr {$last - $first <= [dict get $target skew]}] \
   [format "%.1f ps from %s to %s, target at most %.1f ps" [expr {$last - $first}] $first_pin $last_pin \
     [dict get $target skew]]
