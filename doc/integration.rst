@@ -3,7 +3,37 @@ Turquoise-SDM slice integration notes
 
 The slice ``sdm_slice`` is a hard block, and the chip carries 60 of them for one line. It takes samples from the carrier recovery on its west edge, hands LLRs to the FEC decoder on its east edge, passes the neighbouring equalizer slice's decision-feedback bus from north to south, and is configured over an AXI4-Lite port on its north edge. The ports, registers and access timing are specified in doc/interface.rst.
 
-Both levels are routed and signed off. The figures below come from the release layouts (runs/index.rst, release 1.0), and each names the run that made it. Anything not measured is said so.
+Both levels are routed and signed off. The figures below come from the release layouts (runs/index.rst, release 1.0), and each names the run that made it. Anything not measured is said so. Release 2.0 differs where its section says.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz speed grade: ``core_clk`` at 800 ps and ``axi_clk`` at 1,600 ps, still ``core_clk`` divided by two with aligned rising edges. It has release 1.1's function and drops into the same place: ports, pins, pin order, outline, M9 supply straps, port budgets, scan chains, register map and latency are those of release 1.x, and the top's sign-off run checks the first five against release 1.0's routed top. The tile inside is a new layout (``sdm_tile_1250``), so a chip must take release 2.0's views of both levels together.
+
+The clock trees are new, and so is the balance point. From the flat timing check on release 2.0's layouts (``make slice-1250-checks``, both levels' parasitics), the insertion delays from the clock pins are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sinks
+     - SS least / mean / most (ps)
+     - FF least / mean / most (ps)
+   * - ``core_clk``, the top's 4,863 registers and macro clocks
+     - 416.0 / 438.6 / 473.8
+     - 249.0 / 263.7 / 287.3
+   * - ``core_clk``, the 16 tiles' registers
+     - 411.5 / 428.6 / 448.7
+     - 246.2 / 257.9 / 272.1
+   * - ``axi_clk``, 101 registers
+     - 438.1 / 444.9 / 458.5
+     - 263.7 / 269.2 / 278.7
+
+The chip balances its own registers against the block at about 430 ps (SS) and 259 ps (FF) after the pins, the mean over all 41,343 ``core_clk`` registers, where release 1.x asked for about 451 and 271 ps. Skew over both levels is 62.2 ps at SS and 41.2 ps at FF. The hand-off views of release 2.0 carry these trees in their arcs (``make views-1250``, build/views_1250/LEVEL, with the names and checks of release 1.0's).
+
+Power at TT on the bench's workload at 1.25 GHz, from the sign-off runs, is 9.87 mW per tile and 256.4 mW for the slice, of which the 16 tiles and the eight macros take 208.9 mW (estimate, since the macro has a typical-only view). The drop run counts 2.8 mW for each table macro, the 2.5 mW of release 1.x scaled with the read rate, and gives 0.47% in the tile (limit 0.8%) and 2.02% on VDD and 1.80% on VSS in the top (limit 2.2%), from the same assumed bump sites.
+
+The reset inputs keep their 445 ps budget, and the chip's reset and test controllers may stay as they are. The path from ``axi_rst_n`` through the ready gating to the ready outputs now has 238 ps inside the block, of which sign-off leaves +72.4 ps. The reset path from ``core_rst_n`` to the configuration registers has +0.3 ps at SS, the least slack of the top, so the chip must hold the 445 ps budget of ``core_rst_n`` exactly.
 
 Release 1.1
 -----------

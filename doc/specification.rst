@@ -533,7 +533,7 @@ Release 2.0
 
 Release 2.0 is the 1.25 GHz speed grade of the slice, 800 ps at SS, 0.63 V and 100 C. It carries 2.5 G symbols/s, and the chip's 60 slices then serve a 150-GBd line. It drops into the chip floorplan of release 1.x unchanged, and its function is that of release 1.1. The two levels are signed off in configurations of their own, ``sdm_tile_1250`` and ``sdm_slice_1250``, and release 2.0 has its own build folders, constraints and settings. Nothing that release 1.0's stages or release 1.1's patches read is changed, and both releases keep building to their final DEF checksums from the same checkout.
 
-The figures of release 1.x below come from its runs. Release 2.0 has no measured figures yet.
+The figures of release 1.x below come from its runs. Release 2.0's own are in the release notes.
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~

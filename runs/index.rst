@@ -246,3 +246,63 @@ Each row is one run that decided something. Figures are at SS with 5% derates an
      - routed clean
      - 0 markers
      - 7,804.5
+   * - Release 2.0 tile: closing at 800 ps, run 1 (release 1.x's flow)
+     - tile
+     - 49968d8 (working tree)
+     - routed in the flow; SLVT 29.9% of cells, over the limit
+     - +2.3 (flow)
+     - 0
+     - not recorded
+     - 0
+     - 0 markers
+     - 61.41% utilization
+   * - Release 2.0 tile: closing at 800 ps, run 2 (placement repair in LVT)
+     - tile
+     - 379769e
+     - whole sign-off, SIGNOFF PASS; 62.38% routed, over the project's 62%
+     - +44.9
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0 markers
+     - 3,007.0
+   * - Release 2.0 tile: closing at 800 ps, run 3 (placement margin 25 ps)
+     - tile
+     - f651655 (working tree)
+     - whole sign-off, SIGNOFF FAIL on electrical (port buffer of cfg_wstrb[0])
+     - +31.7
+     - 0
+     - +7.8 at FF
+     - 0
+     - 0 markers
+     - 2,960.5
+   * - Release 2.0 tile: closing at 800 ps, run 4 (port buffers kept), sign-off run 1
+     - tile
+     - 6d854fd
+     - whole sign-off with --record, SIGNOFF PASS
+     - +44.7
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0 markers
+     - 2,967.0
+   * - Release 2.0: top, sign-off run 1
+     - top
+     - 6d854fd
+     - whole sign-off with --record, frozen against release 1.0's top, SIGNOFF PASS
+     - +0.3
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0 markers
+     - 7,641.6
+   * - Release 2.0: tile, sign-off run 2 (release bars)
+     - tile
+     - 6d854fd
+     - whole sign-off with the release bars, record 17 of 17, SIGNOFF PASS
+     - +44.7
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0 markers
+     - 2,967.0

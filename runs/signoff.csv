@@ -14,6 +14,21 @@ sdm_slice,setup_slack_ns,0.070744
 sdm_slice,synth_cells,29748
 sdm_slice,timed_endpoints,40796
 sdm_slice,wire_length_um,1.56815e+06
+sdm_slice_1250,bench_dfb_latency_cycles,2
+sdm_slice_1250,bench_latency_cycles,14
+sdm_slice_1250,bench_symbols_per_cycle,2
+sdm_slice_1250,cell_area_um2,7641.6
+sdm_slice_1250,core_area_um2,141490
+sdm_slice_1250,die_area_um2,141490
+sdm_slice_1250,excepted_endpoints,32
+sdm_slice_1250,exceptions,3
+sdm_slice_1250,hold_slack_ns,0.004355
+sdm_slice_1250,period_ns,0.8
+sdm_slice_1250,power_mw,256.43
+sdm_slice_1250,setup_slack_ns,0.000306
+sdm_slice_1250,synth_cells,29998
+sdm_slice_1250,timed_endpoints,40796
+sdm_slice_1250,wire_length_um,1.55511e+06
 sdm_slice_eco,bench_dfb_latency_cycles,2
 sdm_slice_eco,bench_latency_cycles,14
 sdm_slice_eco,bench_symbols_per_cycle,2

@@ -141,6 +141,10 @@ The whole sign-off run of ``sdm_tile_1250`` on run 4's layout (``make tile-1250-
 
   SIGNOFF PASS sdm_tile_1250: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
+A second run with the release bars on the same layout (``make tile-1250-signoff SIGNOFF_FLAGS=--release``, 10 minutes) found the recorded figures, 17 of 17::
+
+  SIGNOFF PASS sdm_tile_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 
