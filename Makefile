@@ -363,13 +363,13 @@ tile-signoff-record: build/sdm_tile/final.gds build/sdm_tile/final.def
 # Release 2.0 adds the function checks of both its configurations, its tile through placement
 # with equivalence and the early run, and its top's early run. Coverage and mutants run only for
 # release 2.0's configurations, the newest, whose sources are release 1.1's.
-CI_STEPS := ci-function-tops ci-function-sdm_tile ci-function-sdm_tile_1250 ci-tile tile-check-floorplan-bad \
+CI_STEPS := ci-functions ci-tile tile-check-floorplan-bad \
             tile-checks tile-checks-bad slice-early slice-check-reset slice-check-reset-bad slice-check-sources \
             slice-check-sources-bad quantizer-exhaustive-rtl quantizer-exhaustive-rtl-bad tile-bench tile-bench-bad \
             eco-bench-bad eco-check-reset-rtl eco-check-reset-bad eco-check-reset-llr-bad ci-tile-1250 \
             slice-1250-early
 
-.PHONY: ci ci-function-% ci-function-tops
+.PHONY: ci ci-function-% ci-functions
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -381,8 +381,11 @@ ci:
 	echo "CI: $$passed passed, $$failed failed$${failures:+ (}$${failures# }$${failures:+)}"; \
 	test $$failed -eq 0
 
-ci-function-tops:
-	+@$(MAKE) --no-print-directory -j 3 ci-function-sdm_slice ci-function-sdm_slice_eco ci-function-sdm_slice_1250
+# The five configurations' function checks side by side: release 2.0's coverage and mutants of
+# the top take the longest, and the others finish beside them.
+ci-functions:
+	+@$(MAKE) --no-print-directory -j 5 ci-function-sdm_slice ci-function-sdm_slice_eco ci-function-sdm_slice_1250 \
+	  ci-function-sdm_tile ci-function-sdm_tile_1250
 
 # Lock, design and bench of one level, on the sources alone, with coverage and mutants for the
 # newest release's configurations.
