@@ -1,6 +1,59 @@
 Turquoise-SDM release notes
 ===========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz speed grade of the slice: 800 ps at SS, 0.63 V and 100 C, so 2.5 G symbols/s. Its function is release 1.1's, and its ports, pins, pin order, outline, M9 supply straps, latency, register map and port budgets are those of release 1.x, so it drops into the same chip floorplan. The RTL is release 1.1's, unchanged. Both levels are new layouts in build folders of their own (``make tile-1250-gds``, ``make slice-1250-gds``), with their own constraints (constraints/sdm_tile_1250.sdc, constraints/sdm_slice_1250.sdc) and settings (flow/sdm_tile_1250, flow/sdm_slice_1250). The tile starts from release 1.x's synthesized netlist and closes by Vt swaps after its clock tree (runs/tile_1250_closure.rst). The top is synthesized for release 1.x's target of 712 ps and laid out with release 1.x's scripts (runs/release_2_0.rst).
+
+Release 2.0 is commit e2b8624, and later commits change only documents, run records and the grouping of CI's steps, which no layout or sign-off run reads. Its layouts are those of commit 6d854fd, and later commits change no file that a layout step reads. Each level's sign-off configuration includes its locked limits unchanged. The top's takes the release 2.0 tile's views and report, and freezes ports, pins, pin order, outline and M9 against release 1.0's routed top. Run 1 of each level wrote the record, and run 2 with the release bars found its figures:
+
+    SIGNOFF PASS sdm_tile_1250: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sdm_tile_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sdm_slice_1250: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS sdm_slice_1250: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table:: Release 2.0 against release 1.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 at 889 ps
+     - Release 2.0 at 800 ps
+   * - Tile setup at SS, hold at FF (sign-off)
+     - +50.7 ps, +7.7 ps
+     - +44.7 ps, +7.9 ps
+   * - Top setup at SS, hold at FF (sign-off)
+     - +70.7 ps, +5.4 ps
+     - +0.3 ps, +4.4 ps
+   * - Flat setup at SS, hold at FF
+     - +43.3 ps, +1.7 ps
+     - +3.9 ps, +6.5 ps
+   * - Skew at SS and FF (at the tile boundary)
+     - 52.5 and 31.7 ps (47.6 and 26.7 ps)
+     - 62.2 and 41.2 ps (54.5 and 38.0 ps)
+   * - SLVT: tile, top, slice
+     - 8.6%, 6.8%, 8.3%
+     - 25.6%, 15.5%, 24.0%
+   * - Tile utilization, start and routed
+     - 56.02%, 59.84%
+     - 56.02%, 61.56%
+   * - Static drop: tile, top VDD (limits)
+     - 0.45%, 1.73% (1%, 2%)
+     - 0.47%, 2.02% (0.8%, 2.2%)
+   * - Power at TT: tile, slice (estimate)
+     - 8.61 mW, 226.9 mW
+     - 9.87 mW, 256.4 mW
+   * - Cells placed: tile, top
+     - 20,490, 65,702
+     - 21,344, 63,545
+
+The project's checks on release 2.0's layouts (``make tile-1250-checks``, ``make slice-1250-checks`` and their bad inputs) all passed, and every bad input failed. The netlist bench gave 2.000 symbols a cycle across a page swap, a latency of 14 and a pass-through of 2. The four-state reset check found ``out_llr`` zero in all 78 cycles with ``out_valid`` low, the 32 scan chains of 1,293 to 1,295 flops shifted a random pattern through, and the exhaustive quantizer run passed all 524,288 pairs on the 2.0 netlist. The channels are 11.772 and 11.880 um.
+
+``make views-1250`` builds the hand-off views of both levels into ``build/views_1250/LEVEL`` with the names of release 1.0's, from the 800 ps constraints without port drivers, one corner a session. ``make views-1250-check`` reads them back with release 1.0's checks, and ``make views-1250-check-bad`` shows each check failing on its bad input. The pins check found 762 tile pins and 1,367 top pins in place, the mode sessions held 2,291 (tile) and 4,145 and 4,112 (top) constraints, and the top's Liberty check passed with flat minus model from -4.4 to +50.6 ps at SS and from -3.1 to +28.1 ps at FF.
+
+The layout tool's crosstalk estimate, which no sign-off check asks for, reads setup -9.4 ps at SS and hold +7.7 ps at FF in the tile, and setup -276.8 ps at SS and hold -12.3 ps at FF in the top (runs/release_2_0.rst, Crosstalk estimate).
+
 Release 1.1
 -----------
 

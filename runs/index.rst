@@ -306,3 +306,13 @@ Each row is one run that decided something. Figures are at SS with 5% derates an
      - 0
      - 0 markers
      - 2,967.0
+   * - Release 2.0: top, sign-off run 2 (release bars)
+     - top
+     - 6d854fd
+     - whole sign-off with the release bars, frozen, levels, record 17 of 17, SIGNOFF PASS
+     - +0.3
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0 markers
+     - 7,641.6

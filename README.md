@@ -1,16 +1,51 @@
 Turquoise-SDM
 =============
 
-Turquoise-SDM is the soft demapper slice of a 135-GBd coherent optical DSP, hardened in ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V, 100 C). In every core cycle it takes two 4D symbols, quantizes their eight components, looks up partial distances in eight double-buffered 128x64 table macros, finds the nearest of 256 constellation points with the counter-minimum of each label bit, and delivers 16 six-bit LLRs 14 cycles later. A 512-bit decision-feedback bus of the neighbouring equalizer passes through in two stages. Registers and tables are loaded over AXI4-Lite on a 562.5 MHz clock.
+Turquoise-SDM is the soft demapper slice of a 135-GBd coherent optical DSP, hardened in ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V, 100 C). In every core cycle it takes two 4D symbols, quantizes their eight components, looks up partial distances in eight double-buffered 128x64 table macros, finds the nearest of 256 constellation points with the counter-minimum of each label bit, and delivers 16 six-bit LLRs 14 cycles later. A 512-bit decision-feedback bus of the neighbouring equalizer passes through in two stages. Registers and tables are loaded over AXI4-Lite on a 562.5 MHz clock. Release 2.0 is the 1.25 GHz (800 ps) speed grade of the same slice, for a 150-GBd line, with the same pins and floorplan.
 
 The design has two levels: `sdm_tile` (16 constellation points with their distances and 16-to-1 reduction), hardened once and placed 16 times, and `sdm_slice`, the top with the quantizers, tables, reduction network, LLR stage, register port and pass-through. The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), and the review findings with their fixes in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed top](doc/images/sdm_slice.png)
 
-*The routed top of release 1.0 (`make readme-picture`), which release 1.1 keeps but for 96 gates, 444.852 x 318.060 um, drawn without the supply mesh and the wires: 16 tiles (blue) in four rows about spine A (north) and spine B (south), the eight table macros (green) in two columns of the vertical spine with the centre logic between them, and the spines' registers, merges and pass-through band. Samples enter at the west end of spine A, LLRs leave at the east end of spine B, the register port enters at the north end of the vertical spine, and the pass-through runs from the north edge to the south edge on M7 over the tiles.*
+*The routed top of release 1.0 (`make readme-picture`), which release 1.1 keeps but for 96 gates and whose floorplan release 2.0 keeps, 444.852 x 318.060 um, drawn without the supply mesh and the wires: 16 tiles (blue) in four rows about spine A (north) and spine B (south), the eight table macros (green) in two columns of the vertical spine with the centre logic between them, and the spines' registers, merges and pass-through band. Samples enter at the west end of spine A, LLRs leave at the east end of spine B, the register port enters at the north end of the vertical spine, and the pass-through runs from the north edge to the south edge on M7 over the tiles.*
 
 Status
 ------
+
+**Release 2.0: the 1.25 GHz speed grade, both levels signed off at 800 ps; releases 1.0 and 1.1 as before.** Release 2.0 is commit e2b8624, and later commits change only documents, run records and the grouping of CI's steps, which no layout or sign-off run reads. Its layouts are those of commit 6d854fd, which later commits leave unchanged: a clean clone of cbb26bc rebuilt them to the same final DEFs (tile 6fe80222, top f5f3ad69) and rebuilt releases 1.0 and 1.1 to theirs. Release 2.0 has release 1.1's function, ports, 14-cycle latency, register map, outline, pins, pin order and M9 supply straps, so it drops into the same chip floorplan at 2.5 G symbols/s. It is built from release 1.1's sources with no RTL change, in build folders, constraints and settings of its own ([flow/sdm_tile_1250](flow/sdm_tile_1250), [flow/sdm_slice_1250](flow/sdm_slice_1250), `constraints/*_1250.sdc`). The tile closes by Vt: its repair before the clock tree keeps to LVT, and SLVT comes in from the tree's repair on ([runs/tile_1250_closure.rst](runs/tile_1250_closure.rst)). The top runs release 1.x's scripts unchanged ([runs/release_2_0.rst](runs/release_2_0.rst)).
+
+Each level's first whole run wrote its figures to [runs/signoff.csv](runs/signoff.csv), and the second, with the release bars, found them:
+
+    SIGNOFF PASS sdm_tile_1250: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sdm_tile_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sdm_slice_1250: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS sdm_slice_1250: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's configuration ([signoff/sdm_slice_1250.toml](signoff/sdm_slice_1250.toml)) takes the release 2.0 tile's views and names that tile's report, and keeps ports, pins, pin order, outline and M9 frozen against release 1.0's routed top, whose checksum `make release-checksums` checks first.
+
+| Target | Required | Release 2.0 | Run |
+|---|---|---|---|
+| Setup and hold, tile | met at 800 ps in `func` and `shift`, 5% OCV, SS and FF | setup +44.7 ps at SS, hold +7.9 ps at FF | Tile 2.0 sign-off runs 1 and 2 |
+| Setup and hold, top | the same | setup +0.3 ps at SS (`core_rst_n` to the gain registers), hold +4.4 ps at FF | Top 2.0 sign-off runs 1 and 2 |
+| Flat timing | met at 800 ps, every driver annotated | setup +3.9 ps at SS (`core_rst_n` to the gain registers), hold +6.5 ps at FF; all 41,343 `core_clk` registers clocked, no driver without parasitics | `make slice-1250-checks` |
+| Throughput | 2 symbols per cycle across a page swap | 2.000 on the RTL and on the netlist with the routed tiles | sign-off bench; `make slice-1250-checks` |
+| Latency, pass-through | 14 cycles (bound 18), 2 cycles | 14 and 2 on the RTL and the netlist | the same |
+| Skew across the hierarchy | at most 100 ps | 62.2 ps at SS, 41.2 ps at FF (54.5 and 38.0 ps at the tile boundary, against an aim of 30 ps) | `make slice-1250-checks` |
+| SLVT | at most 28% of cells, per level and for the slice | tile 25.6%, top 15.5%, slice 24.0% of 405,049 cells | `make tile-1250-checks`, `make slice-1250-checks` |
+| Static drop | tile 0.8%, top 2.2% per rail | tile 0.47% (3.3 mV); top 2.02% on VDD (14.1 mV), 1.80% on VSS | sign-off runs |
+| Tile utilization, channels, layers | 56% at start, at most 12 um, tile M1 to M6, top to M7 | 56.02% at start, 61.56% routed (at most 62%); channels 11.772 and 11.880 um; routing checks pass | `make tile-1250-checks`, `make slice-1250-checks`; sign-off |
+| Outline, pins, supply straps | those of release 1.x | ports, pins, pin order, outline and M9 unchanged; die_area goals met | top sign-off (frozen, goals) |
+| Equivalence, quantizers, scan, reset | as for release 1.1 | equiv and rtl pass (36 quantizer points on random cycles); 524,288 pairs on the 2.0 netlist; 32 chains shifted; `out_llr` zero in all 78 cycles with `out_valid` low | sign-off; `make slice-1250-checks` |
+| Power | none | 9.87 mW per tile at TT; 256.4 mW for the slice (estimate) | sign-off runs |
+| Crosstalk (not a sign-off figure) | recorded | estimate only: tile setup -9.4 ps at SS, hold +7.7 ps at FF; top setup -276.8 ps at SS, hold -12.3 ps at FF | `make tile-1250-crosstalk`, `make slice-1250-crosstalk` |
+
+Closed in release 2.0:
+
+- Both levels pass whole sign-off runs at 800 ps with the release bars, the top with its frozen table and the levels check on the release 2.0 tile's own run (review rows S1 to S10 in [doc/design_review.rst](doc/design_review.rst)).
+- The project's checks of both levels pass on release 2.0's layouts, and each bad input fails ([doc/release.rst](doc/release.rst), Release 2.0).
+- The hand-off views of both 2.0 levels (`make views-1250`) pass the read-back checks of release 1.0's, and each check fails on its bad input.
+- `make release-checksums` holds releases 1.0 and 1.1 to their final DEFs (b8d21be3, 978430d8, 87879ff9), and `make signoff` runs it with every sign-off and project check of the three releases.
+- CI runs each step with its time, and the steps of release 2.0 listed below. The excerpt of the top's sign-off run 3 of release 1.0 now names its build folder from the project's root.
 
 **Release 1.1: the top's ECO signed off; release 1.0 as before.** Release 1.1 is commit 90ca91f, and later commits change only documents and the bad-input rules of the project's checks, which no layout or sign-off run reads. Its sign-off runs were made at c68028d, and the commits between add the reset check patch, the checks' make files and CI, none of which sign-off reads. From it, `out_llr` is zero in every cycle in which `out_valid` is low (in `func`, from the first core edge on), where release 1.0 held the last LLRs. Ports, outline, latency, register map, pass-through, scan chains, clock trees and the tile are those of release 1.0. The change is an ECO of release 1.0's routed top ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)): `make eco-gds` replaces the hold gate before each of the 96 output flops by a two-input gate in its place (82 AND2x2, 14 NOR2x1), routes the 298 changed nets again and moves no other cell. The RTL, model, bench and reset check changes are patches in [eco/](eco/), which make applies to a copy of the sources, so release 1.0 still builds from its own sources.
 
@@ -54,11 +89,21 @@ Closed in release 1.1:
 Open items
 ----------
 
-- CI's own run of 76cb8e8 took 25 minutes, over its 20-minute aim, where a clean clone here took 13 (above). Its longest step here is the function runs of both tops side by side (8 minutes); the cause of the difference on CI's machine is not known.
+Release 2.0:
+
+- The top's setup slack at SS is +0.3 ps, on the reset path from `core_rst_n` to the gain registers (flat timing +3.9 ps). It meets the target, which the specification set 20 ps tighter than release 1.x took, with nothing to spare; an earlier layout of the same top with run 2's tile had +30.6 ps there.
+- The 30 ps skew aim at the tile boundary is missed: 54.5 ps at SS and 38.0 ps at FF (release 1.x 47.6 and 26.7 ps). Skew over both levels meets its limit of 100 ps (62.2 and 41.2 ps).
+- Crosstalk is not a sign-off figure. The layout tool's estimate reads setup -9.4 ps at SS in the tile, and setup -276.8 ps at SS and hold -12.3 ps at FF in the top, on long wires driven by small cells such as the write address from the register port to the point ports ([runs/release_2_0.rst](runs/release_2_0.rst), Crosstalk estimate). Nothing was repaired for it.
+- `make signoff` for all three releases from a clean clone (about seven hours) was not run. A clean clone rebuilt every layout of the three releases to the signed-off DEFs in 8 minutes, and each 2.0 level's two sign-off runs and all its checks ran here on the same layouts.
+- The 2.0 tile's floorplan check finds its limits file by the design's name and so reads the tile's release 1.x limits for the routing layers, which are the same (M6).
+- Repair left the carry output of one full adder in the 2.0 top on a net with no load (`_14267_`); the project's checks count it apart from drivers without parasitics.
+
+Release 1.x:
+
 - The 30 ps skew aim at the tile boundary is missed (47.6 ps at SS; 26.7 ps at FF meets it); the limit of 100 ps is met. The attempts and what limits it are in [runs/slice_clock.rst](runs/slice_clock.rst).
 - The bump sites are the block's assumption until the chip's bump map is known; the drop run must be repeated with the chip's sites.
 - Neither sign-off nor the flow's final timing models crosstalk.
-- Three mutants of the top survive sign-off's benches in both releases (6, 90 and 102, in rtl/sdm_point_port.sv). The review table shows why none of them can change an output (review row C3). The drawn mutants reach the output stage's new select logic only once (a stuck `out_valid`, killed), so the ECO's change rests on the bench's every-cycle check rather than on mutants. The tile's one survivor is killed by the tile's own bench, which sign-off does not count at a release.
+- Three mutants of the top survive sign-off's benches in all three releases (6, 90 and 102, in rtl/sdm_point_port.sv). The review table shows why none of them can change an output (review row C3). The drawn mutants reach the output stage's new select logic only once (a stuck `out_valid`, killed), so the ECO's change rests on the bench's every-cycle check rather than on mutants. The tile's one survivor is killed by the tile's own bench, which sign-off does not count at a release.
 - The table macro has only a typical Liberty and no layout in the kit, so its timing, power and drop are estimates.
 - Flat hold at FF reads +1.7 ps on the ECO's layout against +2.0 ps on release 1.0's, on the same input path (`dfb_in[365]`), whose net the ECO did not change. Input budgets count from the registers' mean clock arrival, and the clock nets' extracted loads moved slightly beside rerouted wires, which we take to be the cause without having traced it further ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)).
 
@@ -71,7 +116,17 @@ The test command, which CI runs on a clean clone:
 
     make ci
 
-It runs the bench, coverage and mutants of both levels under the sign-off command, and of release 1.1's configuration on the patched sources beside release 1.0's, the tile's flow with its equivalence proof, early sign-off run and own checks (each also on a bad input), the top's synthesis with its early sign-off run, the four-state reset check of both releases, the check of the drop run's source points against their generator, the exhaustive quantizer run on the RTL, the tile's own bench and release 1.1's bench on release 1.0's RTL (each with its bad input), and ends with a line `CI: N passed, M failed`. A clean clone of commit 76cb8e8 with the bad-input rules of the next commit passed all 19 steps in 13 minutes on 8 threads here, beside the one-thread checks of a `make signoff` run; CI's own run of 76cb8e8 took 25 minutes.
+It runs every step even when one before failed, prints each step's time, and ends with a line `CI: N passed, M failed`. What it runs for each sign-off configuration:
+
+| Configuration | CI runs |
+|---|---|
+| `sdm_tile` (release 1.x) | lock, design and bench under the sign-off command; the flow through placement with its equivalence proof, early sign-off run and floorplan check (with its bad input); the tile's own checks on the routed tile and the tile's own bench, each with its bad input |
+| `sdm_slice` (release 1.0) | lock, design and bench; synthesis with its early sign-off run; the four-state reset check on the RTL and the synthesized top, the drop run's source points and the exhaustive quantizer run on the RTL, each with its bad input |
+| `sdm_slice_eco` (release 1.1) | lock, design and bench on the patched sources; the patched bench on release 1.0's RTL, which must fail; the patched reset check on the patched RTL with its two bad inputs |
+| `sdm_tile_1250` (release 2.0) | lock, design, bench, coverage and mutants; the flow through placement with its equivalence proof, early sign-off run and floorplan check |
+| `sdm_slice_1250` (release 2.0) | lock, design, bench, coverage and mutants; synthesis on the 2.0 tile's views with its early sign-off run |
+
+Coverage and mutants run for release 2.0's configurations only, whose sources are release 1.1's. A clean clone of commit e2b8624 with an empty HOME passed all 22 steps in 1,061 s (17 min 41 s) here on 8 threads, beside a whole sign-off run of the 2.0 top. Its longest steps were the function checks of the three tops side by side (393 s), the tile's flow to placement with its proof (113 s), the 2.0 top's early run with the 2.0 tile's flow and views (116 s), and the function checks of the two tiles after the tops (129 s). Commit 32f96e0 runs all five configurations' function checks side by side, which took 459 s in the same clone, about a minute less than before. CI's own log is kept only for a failed run; its run of fa092cc, the last to land, took 731 s.
 
 Other targets:
 
@@ -80,7 +135,13 @@ Other targets:
 | `make tile`, `make slice-gds` | the tile (to GDS, views and checks) and the top (to GDS) |
 | `make tile-signoff`, `make slice-signoff` | each level's sign-off run; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make slice-checks`, `make slice-checks-bad` | the top-level checks and their bad inputs |
-| `make signoff` | both levels from the RTL to GDS, release 1.1's ECO, the three sign-offs and all the project's checks |
+| `make signoff` | all three releases from the RTL to GDS, their five sign-off runs, all the project's checks and the release checksum step |
+| `make tile-1250-gds`, `make slice-1250-gds` | release 2.0's tile and top to GDS in `build/sdm_tile_1250` and `build/sdm_slice_1250` |
+| `make tile-1250-signoff`, `make slice-1250-signoff` | release 2.0's sign-off runs; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make tile-1250-checks`, `make slice-1250-checks` (and `-bad`) | release 2.0's project checks and their bad inputs |
+| `make views-1250`, `make views-1250-check`, `make views-1250-check-bad` | release 2.0's hand-off views of both levels in `build/views_1250/`, read back |
+| `make tile-1250-crosstalk`, `make slice-1250-crosstalk` | the layout tool's crosstalk estimate of release 2.0's final layouts |
+| `make release-checksums` (and `-bad`) | release 1.0's and 1.1's final DEFs held to their released checksums |
 | `make eco-src`, `make eco-gds` | the patched sources of release 1.1 in `build/eco/src`, and its layout, reference netlist and GDS in `build/sdm_slice_eco` |
 | `make eco-signoff` | release 1.1's sign-off run; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make eco-checks`, `make eco-checks-bad`, `make eco-check-frozen`, `make eco-bench`, `make eco-bench-bad` | release 1.1's project checks and their bad inputs |
@@ -114,3 +175,4 @@ Layout
 | `runs/` | run table, records and sign-off excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `eco/` | release 1.1: the patches to the RTL, model, bench and reset check, and its make files |
+| `flow/sdm_tile_1250/`, `flow/sdm_slice_1250/` | release 2.0: its settings, the stage scripts that differ from release 1.x's, and its make files |
