@@ -91,21 +91,21 @@ Open items
 
 Release 2.0:
 
-- The top's setup slack at SS is +0.3 ps, on the reset path from `core_rst_n` to the gain registers (flat timing +3.9 ps). It meets the target, which the specification set 20 ps tighter than release 1.x took, with nothing to spare; an earlier layout of the same top with run 2's tile had +30.6 ps there.
+- The top's setup slack at SS is +0.3 ps, on the reset path from `core_rst_n` to the gain registers (flat timing +3.9 ps). The specification asked for this path to be about 20 ps shorter than in release 1.x, and it is, with nothing to spare. An earlier layout of the same top, with run 2's tile, had +30.6 ps there in a sign-off slack run.
 - The 30 ps skew aim at the tile boundary is missed: 54.5 ps at SS and 38.0 ps at FF (release 1.x 47.6 and 26.7 ps). Skew over both levels meets its limit of 100 ps (62.2 and 41.2 ps).
 - Crosstalk is not a sign-off figure. The layout tool's estimate reads setup -9.4 ps at SS in the tile, and setup -276.8 ps at SS and hold -12.3 ps at FF in the top, on long wires driven by small cells such as the write address from the register port to the point ports ([runs/release_2_0.rst](runs/release_2_0.rst), Crosstalk estimate). Nothing was repaired for it.
 - `make signoff` for all three releases from a clean clone (about seven hours) was not run. A clean clone rebuilt every layout of the three releases to the signed-off DEFs in 8 minutes, and each 2.0 level's two sign-off runs and all its checks ran here on the same layouts.
 - The 2.0 tile's floorplan check finds its limits file by the design's name and so reads the tile's release 1.x limits for the routing layers, which are the same (M6).
 - Repair left the carry output of one full adder in the 2.0 top on a net with no load (`_14267_`); the project's checks count it apart from drivers without parasitics.
 
-Release 1.x:
+All releases:
 
-- The 30 ps skew aim at the tile boundary is missed (47.6 ps at SS; 26.7 ps at FF meets it); the limit of 100 ps is met. The attempts and what limits it are in [runs/slice_clock.rst](runs/slice_clock.rst).
+- Release 1.x misses the 30 ps skew aim at the tile boundary too (47.6 ps at SS; 26.7 ps at FF meets it); the limit of 100 ps is met. The attempts and what limits it are in [runs/slice_clock.rst](runs/slice_clock.rst).
 - The bump sites are the block's assumption until the chip's bump map is known; the drop run must be repeated with the chip's sites.
-- Neither sign-off nor the flow's final timing models crosstalk.
+- Release 1.x has no crosstalk estimate: neither sign-off nor its flow's final timing models crosstalk.
 - Three mutants of the top survive sign-off's benches in all three releases (6, 90 and 102, in rtl/sdm_point_port.sv). The review table shows why none of them can change an output (review row C3). The drawn mutants reach the output stage's new select logic only once (a stuck `out_valid`, killed), so the ECO's change rests on the bench's every-cycle check rather than on mutants. The tile's one survivor is killed by the tile's own bench, which sign-off does not count at a release.
-- The table macro has only a typical Liberty and no layout in the kit, so its timing, power and drop are estimates.
-- Flat hold at FF reads +1.7 ps on the ECO's layout against +2.0 ps on release 1.0's, on the same input path (`dfb_in[365]`), whose net the ECO did not change. Input budgets count from the registers' mean clock arrival, and the clock nets' extracted loads moved slightly beside rerouted wires, which we take to be the cause without having traced it further ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)).
+- The table macro has only a typical Liberty and no layout in the kit, so its timing, power and drop are estimates in every release.
+- Release 1.1's flat hold at FF reads +1.7 ps on the ECO's layout against +2.0 ps on release 1.0's, on the same input path (`dfb_in[365]`), whose net the ECO did not change. Input budgets count from the registers' mean clock arrival, and the clock nets' extracted loads moved slightly beside rerouted wires, which we take to be the cause without having traced it further ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)).
 
 Open items of the sign-off command stand in [signoff/pending](signoff/pending), which is empty.
 
@@ -126,7 +126,7 @@ It runs every step even when one before failed, prints each step's time, and end
 | `sdm_tile_1250` (release 2.0) | lock, design, bench, coverage and mutants; the flow through placement with its equivalence proof, early sign-off run and floorplan check |
 | `sdm_slice_1250` (release 2.0) | lock, design, bench, coverage and mutants; synthesis on the 2.0 tile's views with its early sign-off run |
 
-Coverage and mutants run for release 2.0's configurations only, whose sources are release 1.1's. A clean clone of commit e2b8624 with an empty HOME passed all 22 steps in 1,061 s (17 min 41 s) here on 8 threads, beside a whole sign-off run of the 2.0 top. Its longest steps were the function checks of the three tops side by side (393 s), the tile's flow to placement with its proof (113 s), the 2.0 top's early run with the 2.0 tile's flow and views (116 s), and the function checks of the two tiles after the tops (129 s). Commit 32f96e0 runs all five configurations' function checks side by side, which took 459 s in the same clone, about a minute less than before. CI's own log is kept only for a failed run; its run of fa092cc, the last to land, took 731 s.
+Coverage and mutants run for release 2.0's configurations only, whose sources are release 1.1's. A clean clone of commit e2b8624 with an empty HOME passed all 22 steps in 1,061 s (17 min 41 s) here on 8 threads, beside a whole sign-off run of the 2.0 top. Its longest steps were the function checks of the three tops side by side (393 s), the tile's flow to placement with its proof (113 s), the 2.0 top's early run with the 2.0 tile's flow and views (116 s), and the function checks of the two tiles after the tops (129 s). Commit 32f96e0 runs all five configurations' function checks side by side in one step. A clean clone of b4ef7ca then passed all 20 steps in 825 s (13 min 45 s) on an otherwise idle machine, of which the function checks took 384 s, the tile's flow to placement 86 s, the tile's checks 80 s, the 2.0 tile's flow with its proof 75 s and the 2.0 top's early run 83 s. CI's own log is kept only for a failed run, so the 1,490 s of its run of 76cb8e8 could not be traced to a step; its run of fa092cc, the last to land, took 731 s.
 
 Other targets:
 
