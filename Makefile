@@ -324,21 +324,44 @@ tile-check-scan-bad: $(SCAN)/cells.v build/sdm_tile/final.v tests/cases/short_sc
 	@grep -E "SCAN FAIL" $(CHECKS)/scan_shift_bad.log
 
 # SIGN-OFF
-# A whole run takes the machine's memory for a while: one at a time. make signoff builds both
-# levels to GDS, release 1.1's ECO of the top and both levels of release 2.0, runs sign-off on
-# each in turn and then the project's own checks of each, and checks that release 1.0's and
-# 1.1's layouts are still the released ones. SIGNOFF_FLAGS=--release adds sign-off's release bars
-# to every run.
-.PHONY: signoff
+# A whole run takes the machine's memory for a while: one at a time. make signoff first builds
+# both levels to GDS, release 1.1's ECO of the top and both levels of release 2.0. It then runs
+# sign-off on each level in turn, and beside those runs the project's own checks of each level
+# and the check that release 1.0's and 1.1's layouts are still the released ones; neither
+# sequence reads what the other writes. Each sequence prints each step's time into its log
+# under build/logs, and both logs are printed at the end. SIGNOFF_FLAGS=--release adds
+# sign-off's release bars to every run.
+SIGNOFF_RUNS := tile-signoff slice-signoff eco-signoff tile-1250-signoff slice-1250-signoff
+SIGNOFF_CHECKS := tile-checks tile-checks-bad slice-checks slice-checks-bad eco-check-frozen eco-check-frozen-bad \
+                  eco-bench eco-bench-bad eco-checks eco-checks-bad tile-1250-checks tile-1250-checks-bad \
+                  slice-1250-checks slice-1250-checks-bad release-checksums release-checksums-bad
+.PHONY: signoff signoff-inputs signoff-steps
+signoff-inputs: build/sdm_tile/final.gds build/sdm_tile/final.def $(slice_signoff_inputs) $(eco_signoff_inputs) \
+                $(TILE_1250)/final.gds $(TILE_1250)/final.def $(ECO_SRC)/applied $(slice_1250_signoff_inputs)
+
 signoff:
-	@status=0; \
-	for step in tile-signoff slice-signoff eco-signoff tile-1250-signoff slice-1250-signoff tile-checks \
-	            tile-checks-bad slice-checks slice-checks-bad eco-check-frozen eco-check-frozen-bad eco-bench \
-	            eco-bench-bad eco-checks eco-checks-bad tile-1250-checks tile-1250-checks-bad slice-1250-checks \
-	            slice-1250-checks-bad release-checksums release-checksums-bad; do \
-	  echo "== $$step"; $(MAKE) --no-print-directory $$step || status=1; \
+	@mkdir -p build/logs
+	@echo "== signoff-inputs"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory signoff-inputs || exit 1; \
+	  echo "== signoff-inputs: $$(( $$(date +%s) - start )) s"
+	@echo "== sign-off runs and project checks side by side (build/logs/signoff_runs.log, signoff_checks.log)"; \
+	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_RUNS)" > build/logs/signoff_runs.log 2>&1 & \
+	  runs_pid=$$!; \
+	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_CHECKS)" > build/logs/signoff_checks.log 2>&1; \
+	  checks=$$?; wait $$runs_pid; runs=$$?; \
+	  cat build/logs/signoff_runs.log build/logs/signoff_checks.log; \
+	  test $$runs -eq 0 && test $$checks -eq 0
+
+# Each step of STEPS in turn, even when one before failed, with its time.
+signoff-steps:
+	@failed=""; \
+	for step in $(STEPS); do \
+	  echo "== $$step"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "== $$step: $$(( $$(date +%s) - start )) s"; \
 	done; \
-	exit $$status
+	echo "SIGNOFF STEPS: $(words $(STEPS)) run, failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 # Each level's run compares its main figures with runs/signoff.csv (sign-off's record check)
 # and leaves its reports in build/signoff/LEVEL, where the top's levels check finds the tile's.
