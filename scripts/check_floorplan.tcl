@@ -2,7 +2,8 @@
 # Per level: the utilization band, the pin edge and the scan chains. The tile starts at 56%
 # after the scan swap, and port buffers and repair add a few points by placement. Above 62%
 # the clock tree and hold buffers lack room, and below 52% the tile is larger than it needs.
-# The routing and supply layers come from the level's locked limits, the rest from its settings.
+# The routing and supply layers come from the level's locked limits (LIMITS_FILE, by default
+# signoff/LEVEL.limits.toml), the rest from its settings.
 set targets {
   sdm_tile {
     utilization {52.0 62.0}
@@ -51,7 +52,12 @@ proc limit_value {file table key} {
   }
   return $found
 }
-set limits_file $root/signoff/$level.limits.toml
+set limits_file [expr {[info exists ::env(LIMITS_FILE)] ? $::env(LIMITS_FILE) : "$root/signoff/$level.limits.toml"}]
+if {![file readable $limits_file]} {
+  puts "FAIL limits: no limits file $limits_file"
+  exit 1
+}
+puts "FLOORPLAN limits [file tail $limits_file]"
 set top_layer [limit_value $limits_file routing top_layer]
 set top_supply_layer [limit_value $limits_file routing top_supply_layer]
 

@@ -68,11 +68,13 @@ tile-1250-check-clock: $(TILE_1250_CHECKS)/clock_ss.log $(TILE_1250_CHECKS)/cloc
 tile-1250-check-scan: $(TILE_1250_CHECKS)/scan_shift.log
 
 # FLOORPLAN
-# The placed tile by its DEF, since make takes the kept checkpoint to be very old.
-tile_1250_floorplan_env = $(tile_1250_check_env) FLOW_DIR=$(CURDIR)/flow/sdm_tile_1250
+# The placed tile by its DEF, since make takes the kept checkpoint to be very old. The layers
+# come from release 2.0's limits of the tile.
+tile_1250_floorplan_env = $(tile_1250_check_env) FLOW_DIR=$(CURDIR)/flow/sdm_tile_1250 \
+                          LIMITS_FILE=$(CURDIR)/signoff/sdm_tile_1250.limits.toml
 
 $(TILE_1250_CHECKS)/floorplan.log: $(TILE_1250)/5_place.def scripts/check_floorplan.tcl flow/sdm_tile_1250/settings.tcl \
-                                   flow/sdm_tile/settings.tcl signoff/sdm_tile.limits.toml
+                                   flow/sdm_tile/settings.tcl signoff/sdm_tile_1250.limits.toml
 	@mkdir -p $(@D)
 	@echo "$@"; $(tile_1250_floorplan_env) CHECK_DEF=$(TILE_1250)/5_place.def \
 	  $(call run_check_openroad,scripts/check_floorplan.tcl,$@.tmp)
@@ -81,6 +83,7 @@ $(TILE_1250_CHECKS)/floorplan.log: $(TILE_1250)/5_place.def scripts/check_floorp
 
 tile_1250_bad_floorplan_env = $(tile_1250_floorplan_env) CHECK_DEF=$(TILE_1250_CHECKS)/bad_floorplan.def
 
+# A second bad input: a limits file that is not there.
 tile-1250-check-floorplan-bad: $(TILE_1250)/5_place.def tests/cases/bad_floorplan.tcl scripts/check_floorplan.tcl
 	@mkdir -p $(TILE_1250_CHECKS)
 	@$(tile_1250_bad_floorplan_env) $(call run_check_openroad,tests/cases/bad_floorplan.tcl,$(TILE_1250_CHECKS)/bad_floorplan.log)
@@ -88,6 +91,8 @@ tile-1250-check-floorplan-bad: $(TILE_1250)/5_place.def tests/cases/bad_floorpla
 	@grep -E "^FAIL scan_chains:" $(TILE_1250_CHECKS)/floorplan_bad.log || \
 	  { echo "$(TILE_1250_CHECKS)/floorplan_bad.log failed without finding the cut scan chain"; exit 1; }
 	@grep -E "CHECK FAIL" $(TILE_1250_CHECKS)/floorplan_bad.log
+	$(call expect_check_failure,$(tile_1250_floorplan_env) CHECK_DEF=$(TILE_1250)/5_place.def \
+	  LIMITS_FILE=$(CURDIR)/$(TILE_1250_CHECKS)/missing.limits.toml,scripts/check_floorplan.tcl,$(TILE_1250_CHECKS)/floorplan_no_limits.log,^FAIL limits:)
 
 # UTILIZATION
 $(TILE_1250_CHECKS)/utilization.log: $(TILE_1250)/4_scan.def $(TILE_1250)/final.def scripts/check_utilization.tcl
