@@ -213,8 +213,9 @@ build/%/early/passed: build/%/5_place.odb signoff/%.toml signoff/%.limits.toml d
 	@tail -n 1 build/$*/logs/8_early.log
 	@touch $@
 
+# The floorplan check reads the layers from the level's own locked limits.
 build/%/check_floorplan.log: build/%/5_place.odb scripts/check_floorplan.tcl flow/%/settings.tcl signoff/%.limits.toml
-	@echo "$@"; $(level_env) $(call run_openroad,scripts/check_floorplan.tcl,$@.tmp)
+	@echo "$@"; $(level_env) LIMITS_FILE=$(CURDIR)/signoff/$*.limits.toml $(call run_openroad,scripts/check_floorplan.tcl,$@.tmp)
 	@mv $@.tmp $@
 	@grep -E "^(PASS|FAIL|FLOORPLAN)" $@
 
