@@ -6,7 +6,7 @@ Release 2.0
 
 Release 2.0 is the 1.25 GHz speed grade of the slice: 800 ps at SS, 0.63 V and 100 C, so 2.5 G symbols/s. Its function is release 1.1's, and its ports, pins, pin order, outline, M9 supply straps, latency, register map and port budgets are those of release 1.x, so it drops into the same chip floorplan. The RTL is release 1.1's, unchanged. Both levels are new layouts in build folders of their own (``make tile-1250-gds``, ``make slice-1250-gds``), with their own constraints (constraints/sdm_tile_1250.sdc, constraints/sdm_slice_1250.sdc) and settings (flow/sdm_tile_1250, flow/sdm_slice_1250). The tile starts from release 1.x's synthesized netlist and closes by Vt swaps after its clock tree (runs/tile_1250_closure.rst). The top is synthesized for release 1.x's target of 712 ps and laid out with release 1.x's scripts (runs/release_2_0.rst).
 
-Release 2.0 is commit e2b8624, and later commits change only documents, run records and the grouping of CI's steps, which no layout or sign-off run reads. Its layouts are those of commit 6d854fd, and later commits change no file that a layout step reads. Each level's sign-off configuration includes its locked limits unchanged. The top's takes the release 2.0 tile's views and report, and freezes ports, pins, pin order, outline and M9 against release 1.0's routed top. Run 1 of each level wrote the record, and run 2 with the release bars found its figures:
+Release 2.0 is commit 209a100. ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8`` in a clean clone of it ended with exit 0 after 4 hours 17 minutes, with SIGNOFF PASS and record 17 of 17 for all five levels of the three releases, every project check passing and every bad input failing (runs/release_2_0.rst, Clean-clone run of make signoff). Later commits make the 2.0 tile's floorplan check read release 2.0's own limits and change documents, which no layout or sign-off run reads. Its layouts are those of commit 6d854fd, and later commits change no file that a layout step reads. Each level's sign-off configuration includes its locked limits unchanged. The top's takes the release 2.0 tile's views and report, and freezes ports, pins, pin order, outline and M9 against release 1.0's routed top. Run 1 of each level wrote the record, and run 2 with the release bars found its figures:
 
     SIGNOFF PASS sdm_tile_1250: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS sdm_tile_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

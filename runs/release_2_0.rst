@@ -159,4 +159,57 @@ The top's worst paths in this estimate run over long wires driven by small cells
 Clean clone
 -----------
 
-A clean clone of commit cbb26bc with an empty build folder rebuilt every layout (``make release-checksums slice-1250-gds NUM_CORES=8``) in 8 minutes 12 seconds. Release 1.0's and 1.1's final DEFs kept their checksums (b8d21be3, 978430d8, 87879ff9), and release 2.0's final DEFs and GDS came out equal to those signed off here: tile DEF 6fe80222, top DEF f5f3ad69. The whole ``make signoff`` of all three releases from a clean clone, about seven hours, was not run.
+A clean clone of commit cbb26bc with an empty build folder rebuilt every layout (``make release-checksums slice-1250-gds NUM_CORES=8``) in 8 minutes 12 seconds. Release 1.0's and 1.1's final DEFs kept their checksums (b8d21be3, 978430d8, 87879ff9), and release 2.0's final DEFs and GDS came out equal to those signed off here: tile DEF 6fe80222, top DEF f5f3ad69.
+
+Clean-clone run of make signoff
+-------------------------------
+
+Commit 209a100 makes ``make signoff`` build every layout of the three releases first, and then run the five sign-off runs one after the other beside the project's checks, which read no sign-off report; run in series, the steps had come to about seven hours. ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8`` ran in a clean clone of 209a100, with an empty build folder, and ended with exit 0 after 4 hours 17 minutes. Beside it ran, in another clone, one CI run (18 minutes at the lowest priority, during release 1.0's top sign-off) and, before it, one CI run of 10 minutes started from an emptied environment, in which 8 steps failed for want of the kit's path; that run is not a CI result.
+
+.. list-table:: make signoff SIGNOFF_FLAGS=--release NUM_CORES=8 in a clean clone of 209a100
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Every layout of the three releases, synthesis to GDS, and the tiles' views
+     - 9 min
+     - final DEFs b8d21be3, 978430d8 and 87879ff9 (releases 1.0 and 1.1), 6fe80222 and f5f3ad69 (release 2.0): each that of its release's sign-off runs
+   * - ``tile-signoff`` (releases 1.x)
+     - 11 min
+     - SIGNOFF PASS sdm_tile: 28 passed, record 17 of 17; setup +50.7 ps, hold +7.7 ps, 8.61 mW
+   * - ``slice-signoff`` (release 1.0)
+     - 1 h 11 min
+     - SIGNOFF PASS sdm_slice: 30 passed, record 17 of 17; setup +70.7 ps, hold +5.5 ps, 7,807.9 um2, 226.9 mW
+   * - ``eco-signoff`` (release 1.1)
+     - 1 h 15 min
+     - SIGNOFF PASS sdm_slice_eco: 31 passed, record 17 of 17, frozen 6 of 6, goals 8 of 8; setup +70.7 ps, hold +5.4 ps, 7,804.5 um2, 226.9 mW
+   * - ``tile-1250-signoff`` (release 2.0)
+     - 12 min
+     - SIGNOFF PASS sdm_tile_1250: 28 passed, record 17 of 17; setup +44.7 ps, hold +7.9 ps, 2,967.0 um2, 9.87 mW
+   * - ``slice-1250-signoff`` (release 2.0)
+     - 1 h 20 min
+     - SIGNOFF PASS sdm_slice_1250: 31 passed, record 17 of 17, frozen 5 of 5; setup +0.3 ps, hold +4.4 ps, 7,641.6 um2, 256.4 mW
+   * - ``tile-checks``, ``tile-checks-bad`` (releases 1.x)
+     - 2 min
+     - start utilization 56.02%, SLVT 8.6%, insertion 163.1 and 93.6 ps, skew 13.7 and 9.8 ps at SS and FF, 2 chains of 1,140 flops; every bad input failed
+   * - ``slice-checks``, ``slice-checks-bad`` (release 1.0)
+     - 1 h 8 min
+     - flat setup +43.3 ps at SS, hold +2.0 ps at FF, skew 52.5 and 31.7 ps (47.6 and 26.7 ps at the tile boundary), SLVT 6.8% and 8.3%, 32 chains, netlist bench 2.000, 14 and 2, quantizer 524,288 pairs; every bad input failed
+   * - ``eco-check-frozen``, ``eco-bench`` and their bad inputs (release 1.1)
+     - under 1 min
+     - frozen list of 96 cells; the patched bench failed on release 1.0's RTL at cycle 2
+   * - ``eco-checks``, ``eco-checks-bad`` (release 1.1)
+     - 1 h 11 min
+     - flat setup +43.3 ps at SS, hold +1.7 ps at FF, skew 52.5 and 31.7 ps, ``out_llr`` zero in all 78 cycles with ``out_valid`` low, netlist bench 2.000, 14 and 2, quantizer 524,288 pairs; every bad input failed
+   * - ``tile-1250-checks``, ``tile-1250-checks-bad`` (release 2.0)
+     - 2 min
+     - 56.02% at start, 61.56% routed, SLVT 25.6%, insertion 158.5 and 90.9 ps (at most 160 ps), skew 15.7 and 10.7 ps, 2 chains of 1,140 flops; every bad input failed
+   * - ``slice-1250-checks``, ``slice-1250-checks-bad`` (release 2.0)
+     - 1 h 20 min
+     - flat setup +3.9 ps at SS, hold +6.5 ps at FF, skew 62.2 and 41.2 ps (54.5 and 38.0 ps at the tile boundary), channels 11.772 and 11.880 um, SLVT 15.5% and 24.0%, ``out_llr`` zero in all 78 cycles with ``out_valid`` low, 32 chains, netlist bench 2.000, 14 and 2, quantizer 524,288 pairs; every bad input failed
+   * - ``release-checksums`` and its bad input
+     - under 1 min
+     - b8d21be3, 978430d8 and 87879ff9 as released; the bad input, a wrong checksum, failed
+
+Every figure equals the one that this record and the README give for the same run on the same layouts. The clone's 2.0 tile floorplan check still read the layer limits of release 1.x's tile (the same M6); commit 9eb0e0d and 9b161bd make it read release 2.0's own, and the check then passed here on the same layout with the same lines, and failed on a missing limits file. Excerpts of the two 2.0 sign-off runs are in runs/signoff/sdm_tile_1250_clean_clone.txt and runs/signoff/sdm_slice_1250_clean_clone.txt.

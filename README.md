@@ -12,7 +12,7 @@ The design has two levels: `sdm_tile` (16 constellation points with their distan
 Status
 ------
 
-**Release 2.0: the 1.25 GHz speed grade, both levels signed off at 800 ps; releases 1.0 and 1.1 as before.** Release 2.0 is commit e2b8624, and later commits change only documents, run records and the grouping of CI's steps, which no layout or sign-off run reads. Its layouts are those of commit 6d854fd, which later commits leave unchanged: a clean clone of cbb26bc rebuilt them to the same final DEFs (tile 6fe80222, top f5f3ad69) and rebuilt releases 1.0 and 1.1 to theirs. Release 2.0 has release 1.1's function, ports, 14-cycle latency, register map, outline, pins, pin order and M9 supply straps, so it drops into the same chip floorplan at 2.5 G symbols/s. It is built from release 1.1's sources with no RTL change, in build folders, constraints and settings of its own ([flow/sdm_tile_1250](flow/sdm_tile_1250), [flow/sdm_slice_1250](flow/sdm_slice_1250), `constraints/*_1250.sdc`). The tile closes by Vt: its repair before the clock tree keeps to LVT, and SLVT comes in from the tree's repair on ([runs/tile_1250_closure.rst](runs/tile_1250_closure.rst)). The top runs release 1.x's scripts unchanged ([runs/release_2_0.rst](runs/release_2_0.rst)).
+**Release 2.0: the 1.25 GHz speed grade, both levels signed off at 800 ps; releases 1.0 and 1.1 as before.** Release 2.0 is commit 209a100, from whose clean clone `make signoff SIGNOFF_FLAGS=--release` passed for all three releases in 4 hours 17 minutes; later commits make the 2.0 tile's floorplan check read release 2.0's own limits and change documents, which no layout or sign-off run reads. Its layouts are those of commit 6d854fd, which later commits leave unchanged: a clean clone of cbb26bc rebuilt them to the same final DEFs (tile 6fe80222, top f5f3ad69) and rebuilt releases 1.0 and 1.1 to theirs. Release 2.0 has release 1.1's function, ports, 14-cycle latency, register map, outline, pins, pin order and M9 supply straps, so it drops into the same chip floorplan at 2.5 G symbols/s. It is built from release 1.1's sources with no RTL change, in build folders, constraints and settings of its own ([flow/sdm_tile_1250](flow/sdm_tile_1250), [flow/sdm_slice_1250](flow/sdm_slice_1250), `constraints/*_1250.sdc`). The tile closes by Vt: its repair before the clock tree keeps to LVT, and SLVT comes in from the tree's repair on ([runs/tile_1250_closure.rst](runs/tile_1250_closure.rst)). The top runs release 1.x's scripts unchanged ([runs/release_2_0.rst](runs/release_2_0.rst)).
 
 Each level's first whole run wrote its figures to [runs/signoff.csv](runs/signoff.csv), and the second, with the release bars, found them:
 
@@ -45,6 +45,8 @@ Closed in release 2.0:
 - The project's checks of both levels pass on release 2.0's layouts, and each bad input fails ([doc/release.rst](doc/release.rst), Release 2.0).
 - The hand-off views of both 2.0 levels (`make views-1250`) pass the read-back checks of release 1.0's, and each check fails on its bad input.
 - `make release-checksums` holds releases 1.0 and 1.1 to their final DEFs (b8d21be3, 978430d8, 87879ff9), and `make signoff` runs it with every sign-off and project check of the three releases.
+- `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` in a clean clone of 209a100 ended with exit 0 after 4 hours 17 minutes: it rebuilt every layout of the three releases to its checksum (1.0/1.1: b8d21be3, 978430d8, 87879ff9; 2.0: 6fe80222, f5f3ad69), gave SIGNOFF PASS with the release bars and record 17 of 17 for all five levels (sdm_tile 28, sdm_slice 30, sdm_slice_eco 31, sdm_tile_1250 28, sdm_slice_1250 31 passed), and every project check passed with the figures above while every bad input failed ([runs/release_2_0.rst](runs/release_2_0.rst), Clean-clone run of make signoff). The sign-off runs go one at a time, beside the project's checks.
+- The 2.0 tile's floorplan check reads release 2.0's own limits (commits 9eb0e0d, 9b161bd), and fails on a missing limits file.
 - CI runs each step with its time, and the steps of release 2.0 listed below. The excerpt of the top's sign-off run 3 of release 1.0 now names its build folder from the project's root.
 
 **Release 1.1: the top's ECO signed off; release 1.0 as before.** Release 1.1 is commit 90ca91f, and later commits change only documents and the bad-input rules of the project's checks, which no layout or sign-off run reads. Its sign-off runs were made at c68028d, and the commits between add the reset check patch, the checks' make files and CI, none of which sign-off reads. From it, `out_llr` is zero in every cycle in which `out_valid` is low (in `func`, from the first core edge on), where release 1.0 held the last LLRs. Ports, outline, latency, register map, pass-through, scan chains, clock trees and the tile are those of release 1.0. The change is an ECO of release 1.0's routed top ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)): `make eco-gds` replaces the hold gate before each of the 96 output flops by a two-input gate in its place (82 AND2x2, 14 NOR2x1), routes the 298 changed nets again and moves no other cell. The RTL, model, bench and reset check changes are patches in [eco/](eco/), which make applies to a copy of the sources, so release 1.0 still builds from its own sources.
@@ -94,8 +96,6 @@ Release 2.0:
 - The top's setup slack at SS is +0.3 ps, on the reset path from `core_rst_n` to the gain registers (flat timing +3.9 ps). The specification asked for this path to be about 20 ps shorter than in release 1.x, and it is, with nothing to spare. An earlier layout of the same top, with run 2's tile, had +30.6 ps there in a sign-off slack run.
 - The 30 ps skew aim at the tile boundary is missed: 54.5 ps at SS and 38.0 ps at FF (release 1.x 47.6 and 26.7 ps). Skew over both levels meets its limit of 100 ps (62.2 and 41.2 ps).
 - Crosstalk is not a sign-off figure. The layout tool's estimate reads setup -9.4 ps at SS in the tile, and setup -276.8 ps at SS and hold -12.3 ps at FF in the top, on long wires driven by small cells such as the write address from the register port to the point ports ([runs/release_2_0.rst](runs/release_2_0.rst), Crosstalk estimate). Nothing was repaired for it.
-- `make signoff` for all three releases from a clean clone (about seven hours) was not run. A clean clone rebuilt every layout of the three releases to the signed-off DEFs in 8 minutes, and each 2.0 level's two sign-off runs and all its checks ran here on the same layouts.
-- The 2.0 tile's floorplan check finds its limits file by the design's name and so reads the tile's release 1.x limits for the routing layers, which are the same (M6).
 - Repair left the carry output of one full adder in the 2.0 top on a net with no load (`_14267_`); the project's checks count it apart from drivers without parasitics.
 
 All releases:
@@ -126,7 +126,7 @@ It runs every step even when one before failed, prints each step's time, and end
 | `sdm_tile_1250` (release 2.0) | lock, design, bench, coverage and mutants; the flow through placement with its equivalence proof, early sign-off run and floorplan check |
 | `sdm_slice_1250` (release 2.0) | lock, design, bench, coverage and mutants; synthesis on the 2.0 tile's views with its early sign-off run |
 
-Coverage and mutants run for release 2.0's configurations only, whose sources are release 1.1's. A clean clone of commit e2b8624 with an empty HOME passed all 22 steps in 1,061 s (17 min 41 s) here on 8 threads, beside a whole sign-off run of the 2.0 top. Its longest steps were the function checks of the three tops side by side (393 s), the tile's flow to placement with its proof (113 s), the 2.0 top's early run with the 2.0 tile's flow and views (116 s), and the function checks of the two tiles after the tops (129 s). Commit 32f96e0 runs all five configurations' function checks side by side in one step. A clean clone of b4ef7ca then passed all 20 steps in 825 s (13 min 45 s) on an otherwise idle machine, of which the function checks took 384 s, the tile's flow to placement 86 s, the tile's checks 80 s, the 2.0 tile's flow with its proof 75 s and the 2.0 top's early run 83 s. CI's own log is kept only for a failed run, so the 1,490 s of its run of 76cb8e8 could not be traced to a step; its run of fa092cc, the last to land, took 731 s.
+Coverage and mutants run for release 2.0's configurations only, whose sources are release 1.1's. A clean clone of commit e2b8624 with an empty HOME passed all 22 steps in 1,061 s (17 min 41 s) here on 8 threads, beside a whole sign-off run of the 2.0 top. Its longest steps were the function checks of the three tops side by side (393 s), the tile's flow to placement with its proof (113 s), the 2.0 top's early run with the 2.0 tile's flow and views (116 s), and the function checks of the two tiles after the tops (129 s). Commit 32f96e0 runs all five configurations' function checks side by side in one step. A clean clone of b4ef7ca then passed all 20 steps in 825 s (13 min 45 s) on an otherwise idle machine, of which the function checks took 384 s, the tile's flow to placement 86 s, the tile's checks 80 s, the 2.0 tile's flow with its proof 75 s and the 2.0 top's early run 83 s. CI's own log is kept only for a failed run, so the 1,490 s of its run of 76cb8e8 could not be traced to a step; its run of fa092cc, the last to land, took 731 s. A clean clone of 9b161bd passed all 20 steps in 1,082 s here at the lowest priority beside the clean-clone `make signoff`.
 
 Other targets:
 
