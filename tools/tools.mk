@@ -9,6 +9,8 @@ NUM_CORES ?= 8
 
 # Layout steps source the hooks in this folder by name (flow/common/setup.tcl).
 export HOOK_DIR := $(CURDIR)/tools/hooks
+# Release 2.1 has a hook folder of its own, so that nothing that earlier releases read changes.
+SI_HOOK_DIR := $(CURDIR)/tools/hooks_si
 
 # SYNTHESIS
 # $(call run_synth,LOG): the settings come from the environment (tools/synth.tcl).
