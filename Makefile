@@ -68,6 +68,7 @@ include flow/sdm_tile_1250/tile.mk
 include flow/sdm_slice_1250/slice.mk
 include scripts/checks_1250.mk
 include scripts/views_1250.mk
+include scripts/crosstalk.mk
 
 # Environment of every step of one level, from the level's name ($*).
 level_env = DESIGN_NAME=$(or $(DESIGN_$*),$*) \
