@@ -47,6 +47,10 @@ CLOCKS_sdm_tile := core_clk
 SCAN_ENABLE_sdm_tile := scan_en
 SCAN_OUTPUTS_sdm_tile := scan_out
 
+# A level's locked limits: its own file, or the file that its make file names in LIMITS_LEVEL
+# (release 2.1's levels include release 2.0's).
+limits_of = $(or $(LIMITS_$(1)),signoff/$(1).limits.toml)
+
 # Inputs of every layout step. The levels' make files use them in their rules, so they come first.
 # The list is written out, so that a script of its own in flow/common (the hand-off views) makes
 # no step stale.
@@ -68,6 +72,8 @@ include flow/sdm_tile_1250/tile.mk
 include flow/sdm_slice_1250/slice.mk
 include scripts/checks_1250.mk
 include scripts/views_1250.mk
+include flow/sdm_tile_1250_si/tile.mk
+include flow/sdm_slice_1250_si/slice.mk
 include scripts/crosstalk.mk
 
 # Environment of every step of one level, from the level's name ($*).
@@ -82,7 +88,7 @@ level_env = DESIGN_NAME=$(or $(DESIGN_$*),$*) \
 # The settings that the steps take from this file go into build/LEVEL/flow.env when make reads
 # it, and that file changes only with them, so that a step is redone when one of them changes
 # and not on every edit of the Makefile.
-LEVELS := sdm_tile sdm_slice sdm_tile_1250 sdm_slice_1250
+LEVELS := sdm_tile sdm_slice sdm_tile_1250 sdm_slice_1250 sdm_tile_1250_si sdm_slice_1250_si
 flow_env = "$(RTL_$(1))" "$(LIB_FILES_ss)" "$(LIB_FILES_ff)" "$(SC_LEF)" "$(DONT_USE_CELLS)" \
            "$(SYNTH_DONT_USE_CELLS)" "$(NUM_CORES)"
 $(foreach level,$(LEVELS),$(shell mkdir -p build/$(level) && \
@@ -208,15 +214,15 @@ build/%/equiv/passed: build/%/5_place.odb $$(RTL_$$*) tools/equiv.sh tools/drop_
 	@touch $@
 
 # CHECKS
-build/%/early/passed: build/%/5_place.odb signoff/%.toml signoff/%.limits.toml designs/%.json $$(SDC_$$*)
+build/%/early/passed: build/%/5_place.odb signoff/%.toml $$(call limits_of,$$*) designs/%.json $$(SDC_$$*)
 	@echo "$@"; signoff run -j $(NUM_CORES) signoff/$*.toml --early build/$*/5_place.def --out build/$*/early \
 	  > build/$*/logs/8_early.log 2>&1 || { tail -n 40 build/$*/logs/8_early.log; exit 1; }
 	@tail -n 1 build/$*/logs/8_early.log
 	@touch $@
 
 # The floorplan check reads the layers from the level's own locked limits.
-build/%/check_floorplan.log: build/%/5_place.odb scripts/check_floorplan.tcl flow/%/settings.tcl signoff/%.limits.toml
-	@echo "$@"; $(level_env) LIMITS_FILE=$(CURDIR)/signoff/$*.limits.toml $(call run_openroad,scripts/check_floorplan.tcl,$@.tmp)
+build/%/check_floorplan.log: build/%/5_place.odb scripts/check_floorplan.tcl flow/%/settings.tcl $$(call limits_of,$$*)
+	@echo "$@"; $(level_env) LIMITS_FILE=$(CURDIR)/$(call limits_of,$*) $(call run_openroad,scripts/check_floorplan.tcl,$@.tmp)
 	@mv $@.tmp $@
 	@grep -E "^(PASS|FAIL|FLOORPLAN)" $@
 
@@ -327,19 +333,26 @@ tile-check-scan-bad: $(SCAN)/cells.v build/sdm_tile/final.v tests/cases/short_sc
 
 # SIGN-OFF
 # A whole run takes the machine's memory for a while: one at a time. make signoff first builds
-# both levels to GDS, release 1.1's ECO of the top and both levels of release 2.0. It then runs
-# sign-off on each level in turn, and beside those runs the project's own checks of each level
-# and the check that release 1.0's and 1.1's layouts are still the released ones; neither
-# sequence reads what the other writes. Each sequence prints each step's time into its log
-# under build/logs, and both logs are printed at the end. SIGNOFF_FLAGS=--release adds
-# sign-off's release bars to every run.
-SIGNOFF_RUNS := tile-signoff slice-signoff eco-signoff tile-1250-signoff slice-1250-signoff
-SIGNOFF_CHECKS := tile-checks tile-checks-bad slice-checks slice-checks-bad eco-check-frozen eco-check-frozen-bad \
-                  eco-bench eco-bench-bad eco-checks eco-checks-bad tile-1250-checks tile-1250-checks-bad \
-                  slice-1250-checks slice-1250-checks-bad release-checksums release-checksums-bad
-.PHONY: signoff signoff-inputs signoff-steps
+# every layout of every release to GDS. It then runs sign-off in turn on the current part of each
+# speed grade, release 1.1 (sdm_tile, sdm_slice_eco) and release 2.1 (sdm_tile_1250_si,
+# sdm_slice_1250_si), and beside those runs the project's own checks of the same levels, the
+# crosstalk margin of release 2.1 and the check that the layouts of releases 1.0, 1.1 and 2.0 are
+# still the released ones; neither sequence reads what the other writes. The crosstalk margin of
+# release 2.1 and its bad inputs read both, so they follow. Each sequence prints each step's time
+# into its log under build/logs, and the logs are printed at the end.
+# SIGNOFF_FLAGS=--release adds sign-off's release bars to every run. make signoff-all runs the
+# sign-off of every level of every release in turn.
+SIGNOFF_RUNS := tile-signoff eco-signoff tile-si-signoff slice-si-signoff
+SIGNOFF_AFTER := xtalk-sdm_tile_1250_si xtalk-sdm_slice_1250_si xtalk-flat-sdm_slice_1250_si xtalk-bad xtalk-flat-bad
+SIGNOFF_ALL_RUNS := tile-signoff slice-signoff eco-signoff tile-1250-signoff slice-1250-signoff tile-si-signoff \
+                    slice-si-signoff
+SIGNOFF_CHECKS := tile-checks tile-checks-bad eco-check-frozen eco-check-frozen-bad eco-bench eco-bench-bad \
+                  eco-checks eco-checks-bad tile-si-checks tile-si-checks-bad slice-si-checks slice-si-checks-bad \
+                  release-checksums release-checksums-bad
+.PHONY: signoff signoff-all signoff-inputs signoff-steps
 signoff-inputs: build/sdm_tile/final.gds build/sdm_tile/final.def $(slice_signoff_inputs) $(eco_signoff_inputs) \
-                $(TILE_1250)/final.gds $(TILE_1250)/final.def $(ECO_SRC)/applied $(slice_1250_signoff_inputs)
+                $(TILE_1250)/final.gds $(TILE_1250)/final.def $(ECO_SRC)/applied $(slice_1250_signoff_inputs) \
+                $(TILE_SI)/final.gds $(TILE_SI)/final.def $(slice_si_signoff_inputs)
 
 signoff:
 	@mkdir -p build/logs
@@ -351,8 +364,15 @@ signoff:
 	  runs_pid=$$!; \
 	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_CHECKS)" > build/logs/signoff_checks.log 2>&1; \
 	  checks=$$?; wait $$runs_pid; runs=$$?; \
-	  cat build/logs/signoff_runs.log build/logs/signoff_checks.log; \
-	  test $$runs -eq 0 && test $$checks -eq 0
+	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_AFTER)" > build/logs/signoff_after.log 2>&1; \
+	  after=$$?; cat build/logs/signoff_runs.log build/logs/signoff_checks.log build/logs/signoff_after.log; \
+	  test $$runs -eq 0 && test $$checks -eq 0 && test $$after -eq 0
+
+signoff-all:
+	@mkdir -p build/logs
+	@$(MAKE) --no-print-directory signoff-inputs
+	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_ALL_RUNS) release-checksums" \
+	  > build/logs/signoff_all.log 2>&1; status=$$?; cat build/logs/signoff_all.log; exit $$status
 
 # Each step of STEPS in turn, even when one before failed, with its time.
 signoff-steps:
@@ -386,13 +406,15 @@ tile-signoff-record: build/sdm_tile/final.gds build/sdm_tile/final.def
 # beside release 1.0's, the patched bench on release 1.0's RTL, and the patched reset check on
 # the patched RTL with its two bad inputs.
 # Release 2.0 adds the function checks of both its configurations, its tile through placement
-# with equivalence and the early run, and its top's early run. Coverage and mutants run only for
-# release 2.0's configurations, the newest, whose sources are release 1.1's.
+# with equivalence and the early run, and its top's early run. Release 2.1 adds the function
+# checks of both its configurations, its tile through placement with equivalence, the early run
+# and the floorplan check. Coverage and mutants run
+# only for the newest configurations, release 2.1's, whose sources are release 1.1's.
 CI_STEPS := ci-functions ci-tile tile-check-floorplan-bad \
             tile-checks tile-checks-bad slice-early slice-check-reset slice-check-reset-bad slice-check-sources \
             slice-check-sources-bad quantizer-exhaustive-rtl quantizer-exhaustive-rtl-bad tile-bench tile-bench-bad \
             eco-bench-bad eco-check-reset-rtl eco-check-reset-bad eco-check-reset-llr-bad ci-tile-1250 \
-            slice-1250-early
+            slice-1250-early ci-tile-si
 
 .PHONY: ci ci-function-% ci-functions
 ci:
@@ -406,19 +428,19 @@ ci:
 	echo "CI: $$passed passed, $$failed failed$${failures:+ (}$${failures# }$${failures:+)}"; \
 	test $$failed -eq 0
 
-# The five configurations' function checks side by side: release 2.0's coverage and mutants of
+# The seven configurations' function checks side by side: release 2.1's coverage and mutants of
 # the top take the longest, and the others finish beside them.
 ci-functions:
-	+@$(MAKE) --no-print-directory -j 5 ci-function-sdm_slice ci-function-sdm_slice_eco ci-function-sdm_slice_1250 \
-	  ci-function-sdm_tile ci-function-sdm_tile_1250
+	+@$(MAKE) --no-print-directory -j 7 ci-function-sdm_slice ci-function-sdm_slice_eco ci-function-sdm_slice_1250 \
+	  ci-function-sdm_tile ci-function-sdm_tile_1250 ci-function-sdm_slice_1250_si ci-function-sdm_tile_1250_si
 
 # Lock, design and bench of one level, on the sources alone, with coverage and mutants for the
 # newest release's configurations.
 CI_FUNCTION_CHECKS := lock,design,bench
-CI_FUNCTION_CHECKS_sdm_tile_1250 := lock,design,bench,coverage,mutants
-CI_FUNCTION_CHECKS_sdm_slice_1250 := lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS_sdm_tile_1250_si := lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS_sdm_slice_1250_si := lock,design,bench,coverage,mutants
 
-ci-function-%: signoff/%.toml signoff/%.limits.toml designs/%.json
+ci-function-%: signoff/%.toml $$(call limits_of,$$*) designs/%.json
 	@mkdir -p build/ci
 	@signoff run -j $(NUM_CORES) signoff/$*.toml --only $(or $(CI_FUNCTION_CHECKS_$*),$(CI_FUNCTION_CHECKS)) \
 	  --out build/ci/$*_function > build/ci/$*_function.log 2>&1 || \

@@ -119,9 +119,12 @@ slice-1250-signoff-record: $(slice_1250_signoff_inputs) release-checksums
 # RELEASE CHECKSUMS
 # Release 2.0 shares the Makefile, the common scripts and the hooks with releases 1.0 and 1.1.
 # Their final layouts must still be the released ones.
+# Release 2.1 shares them too, and release 2.0's final layouts must still be the released ones.
 RELEASE_DEFS := build/sdm_tile/final.def=b8d21be38db6b9601cdfba6de4422b13 \
                 build/sdm_slice/final.def=978430d8638ed869b4b6da809f543ae0 \
-                build/sdm_slice_eco/final.def=87879ff998ae373e0338954afad08fc1
+                build/sdm_slice_eco/final.def=87879ff998ae373e0338954afad08fc1 \
+                build/sdm_tile_1250/final.def=6fe80222187381d53a2cc89fa88c0429 \
+                build/sdm_slice_1250/final.def=f5f3ad6929e70f34c514ba62e888bdeb
 
 # $(call compare_checksums,FILE=MD5 ...)
 define compare_checksums
@@ -133,7 +136,8 @@ done; exit $$status
 endef
 
 .PHONY: release-checksums release-checksums-bad
-release-checksums: build/sdm_tile/final.def build/sdm_slice/final.def build/sdm_slice_eco/final.def
+release-checksums: build/sdm_tile/final.def build/sdm_slice/final.def build/sdm_slice_eco/final.def \
+                   build/sdm_tile_1250/final.def build/sdm_slice_1250/final.def
 	@$(call compare_checksums,$(RELEASE_DEFS))
 
 # The bad input: release 1.0's tile held against the checksum of release 1.0's top.

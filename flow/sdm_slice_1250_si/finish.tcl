@@ -1,0 +1,1 @@
+source $::env(FLOW_DIR)/../sdm_slice_1250/finish.tcl

@@ -1,0 +1,1 @@
+source $::env(FLOW_DIR)/../sdm_tile_1250/finish.tcl
