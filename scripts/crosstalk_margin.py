@@ -112,62 +112,69 @@ CLOCK = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock network delay")
 
 
 def read_paths(path):
-    """{term: {end: [(pin, cell, delay, net_before)], ...}} with the launch clock as 'clock'."""
+    """{term: {end: [[pin, driver cell, delay, net]]}}: each line of a path with the net that it
+    drives (an output pin, whose delay grows with that net's load and coupling) or, for the end's
+    input pin, the net that reaches it (whose delay is that net's wire). The launch clock is the
+    stage 'clock'."""
     if not os.path.isfile(path):
         raise CheckError(f"no path report {path}")
     paths = {"0": {}, "1": {}}
     term = None
-    end = None
     stages = None
-    net = None
     clock_seen = False
     with open(path) as handle:
         for line in handle:
             if line.startswith("TERM "):
                 term = line.split()[1]
+                if term not in paths:
+                    raise CheckError(f"{path}: unparsed line {line.strip()!r}")
                 continue
             if line.startswith("END "):
                 end = line.split(None, 1)[1].strip()
                 stages = []
                 paths[term][end] = stages
-                net = None
                 clock_seen = False
                 continue
             if stages is None:
                 continue
             match = CLOCK.match(line)
             if match and not clock_seen:
-                stages.append(("clock", "", float(match.group(1)), None))
+                stages.append(["clock", "", float(match.group(1)), "clock"])
                 clock_seen = True
                 continue
             if "data arrival time" in line:
+                if stages and stages[-1][3] is None and len(stages) > 1:
+                    stages[-1][3] = stages[-2][3]
+                    stages[-1][1] = stages[-2][1]
                 stages = None
                 continue
             match = NET.match(line)
             if match:
-                net = match.group(1)
+                if stages and stages[-1][3] is None:
+                    stages[-1][3] = match.group(1)
                 continue
             match = LINE.match(line)
             if match:
-                stages.append((match.group(6), match.group(7), float(match.group(3)), net))
+                stages.append([match.group(6), match.group(7), float(match.group(3)), None])
     return paths
 
 
 def worst_stage(paths, end, side):
-    """The net whose stage gains (setup) or loses (hold) most with the term, and that change."""
-    off = {pin: (delay, net, cell) for pin, cell, delay, net in paths["0"].get(end, [])}
+    """The stage whose delay the term changes most (up for setup, down for hold): the change,
+    the net, the delays without and with the term, and the driver cell."""
+    off = {stage[0]: stage for stage in paths["0"].get(end, [])}
     on = paths["1"].get(end)
     if not on or not off:
         return None
     best = None
     for pin, cell, delay, net in on:
-        if pin not in off:
+        if pin not in off or net is None:
             continue
-        change = delay - off[pin][0]
+        change = delay - off[pin][2]
         if side == "min":
             change = -change
         if best is None or change > best[0]:
-            best = (change, pin if pin == "clock" else net, off[pin][0], delay, pin)
+            best = (change, net, off[pin][2], delay, cell)
     return best
 
 
@@ -372,11 +379,10 @@ def main():
             lengths, shares, layer_use, drivers = [], [], collections.Counter(), collections.Counter()
             stage_changes, offs, ons = [], [], []
             for end in ends:
-                change, net, off_delay, on_delay, pin = stages[(side, end)]
+                change, net, off_delay, on_delay, driver = stages[(side, end)]
                 stage_changes.append(change)
                 offs.append(off_delay)
                 ons.append(on_delay)
-                driver = None
                 if net and net != "clock":
                     key = net.replace("\\", "")
                     wire = wires.get(key)
@@ -386,11 +392,7 @@ def main():
                             layer_use[layer] += length
                     if key in caps and caps[key][0] > 0:
                         shares.append(caps[key][1] / caps[key][0])
-                    for p, cell, delay, n in paths["0"].get(end, []):
-                        if n == net:
-                            break
-                        driver = cell
-                drivers[driver or net or "?"] += 1
+                drivers["clock" if net == "clock" else (driver or "?")] += 1
             mean = lambda values: sum(values) / len(values) if values else float("nan")
             layers = ",".join(f"{layer} {100 * length / sum(layer_use.values()):.0f}%"
                               for layer, length in layer_use.most_common(3)) if layer_use else "-"
