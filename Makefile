@@ -75,6 +75,7 @@ include scripts/views_1250.mk
 include flow/sdm_tile_1250_si/tile.mk
 include flow/sdm_slice_1250_si/slice.mk
 include scripts/crosstalk.mk
+include scripts/checks_1250_si.mk scripts/views_1250_si.mk
 
 # Environment of every step of one level, from the level's name ($*).
 level_env = DESIGN_NAME=$(or $(DESIGN_$*),$*) \
