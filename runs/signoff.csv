@@ -29,6 +29,21 @@ sdm_slice_1250,setup_slack_ns,0.000306
 sdm_slice_1250,synth_cells,29998
 sdm_slice_1250,timed_endpoints,40796
 sdm_slice_1250,wire_length_um,1.55511e+06
+sdm_slice_1250_si,bench_dfb_latency_cycles,2
+sdm_slice_1250_si,bench_latency_cycles,14
+sdm_slice_1250_si,bench_symbols_per_cycle,2
+sdm_slice_1250_si,cell_area_um2,7662.53
+sdm_slice_1250_si,core_area_um2,141490
+sdm_slice_1250_si,die_area_um2,141490
+sdm_slice_1250_si,excepted_endpoints,32
+sdm_slice_1250_si,exceptions,3
+sdm_slice_1250_si,hold_slack_ns,0.006247
+sdm_slice_1250_si,period_ns,0.8
+sdm_slice_1250_si,power_mw,256.512
+sdm_slice_1250_si,setup_slack_ns,0.000311
+sdm_slice_1250_si,synth_cells,29998
+sdm_slice_1250_si,timed_endpoints,40796
+sdm_slice_1250_si,wire_length_um,1.55529e+06
 sdm_slice_eco,bench_dfb_latency_cycles,2
 sdm_slice_eco,bench_latency_cycles,14
 sdm_slice_eco,bench_symbols_per_cycle,2
@@ -74,3 +89,18 @@ sdm_tile_1250,setup_slack_ns,0.044684
 sdm_tile_1250,synth_cells,18467
 sdm_tile_1250,timed_endpoints,9652
 sdm_tile_1250,wire_length_um,144476
+sdm_tile_1250_si,bench_dfb_latency_cycles,2
+sdm_tile_1250_si,bench_latency_cycles,14
+sdm_tile_1250_si,bench_symbols_per_cycle,2
+sdm_tile_1250_si,cell_area_um2,2967.02
+sdm_tile_1250_si,core_area_um2,4852.34
+sdm_tile_1250_si,die_area_um2,5009.69
+sdm_tile_1250_si,excepted_endpoints,0
+sdm_tile_1250_si,exceptions,2
+sdm_tile_1250_si,hold_slack_ns,0.007944
+sdm_tile_1250_si,period_ns,0.8
+sdm_tile_1250_si,power_mw,9.87218
+sdm_tile_1250_si,setup_slack_ns,0.044684
+sdm_tile_1250_si,synth_cells,18467
+sdm_tile_1250_si,timed_endpoints,9652
+sdm_tile_1250_si,wire_length_um,144476
