@@ -73,13 +73,11 @@ define xt_session
   $(call run_layout,scripts/crosstalk_margin.tcl,$(XTALK)/$(1)/logs/session_$(2).log)
 endef
 
-xt_signoff = build/signoff/$(1)/report.json build/signoff/$(1)/parasitics/SS.spef build/signoff/$(1)/parasitics/FF.spef \
-             build/signoff/$(1)/timing/func/SS/sta.tsv build/signoff/$(1)/timing/func/FF/sta.tsv
-
-# Sign-off's own outputs are not remade here: a level without them fails with the file named.
-build/signoff/%/report.json build/signoff/%/parasitics/SS.spef build/signoff/%/parasitics/FF.spef \
-build/signoff/%/timing/func/SS/sta.tsv build/signoff/%/timing/func/FF/sta.tsv:
-	@echo "no $@: run the level's sign-off first"; exit 1
+# Sign-off's own outputs are never a target here, so that no make rule can touch them. A level
+# whose sign-off run is missing fails in the session or the report with the file named.
+xt_signoff = $(wildcard build/signoff/$(1)/report.json build/signoff/$(1)/parasitics/SS.spef \
+             build/signoff/$(1)/parasitics/FF.spef build/signoff/$(1)/timing/func/SS/sta.tsv \
+             build/signoff/$(1)/timing/func/FF/sta.tsv)
 
 .PHONY: $(addprefix xtalk-,$(XTALK_LEVELS))
 $(XTALK)/%/ends_max.tsv: $$(XT_DEF_$$*) $$(call xt_signoff,$$*) scripts/crosstalk_margin.tcl $(SI_HOOK_DIR)/crosstalk_term.tcl \
