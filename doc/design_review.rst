@@ -217,3 +217,63 @@ The review of release 2.0, the 1.25 GHz speed grade, looked for faults against t
      - minor
      - The specification lists it with the other margins at 800 ps.
      - slack item of the ``sdm_slice_1250`` run and its output path report
+
+Release 2.1
+-----------
+
+The review of release 2.1, crosstalk designed out of the 1.25 GHz grade, looked for faults between releases, in the figure that the release is judged by, and against the track, hold and drop budgets. Each fix is part of the specification's section Release 2.1. The run record is runs/release_2_1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Release 2.0's stage scripts read a fixed set of settings, so release 2.1's rules could enter only through the hook folder that every level of every release shares. A rule in a shared hook changes the layouts of releases 1.0, 1.1 and 2.0 on a clean rebuild, and their checksums fail. The tile's hooks leave the layout tool's crosstalk buffering on at every step.
+     - serious
+     - Release 2.1 has its own flow folders (flow/sdm_tile_1250_si, flow/sdm_slice_1250_si), build folders and hook folder, with its own steps after release 2.0's sourced stages. The checksum step holds release 2.0's final DEFs as well.
+     - ``make release-checksums`` (five DEFs); with every 2.1 rule off, the 2.1 flow gives release 2.0's top DEF f5f3ad69 exactly
+   * - T2
+     - The layout tool's estimate runs on its own extraction, which differs from sign-off's, so sign-off slack does not follow from the estimate.
+     - serious
+     - The margin is sign-off's slack less the delta, both timings on sign-off's parasitics, and the session's timing without the term must agree with sign-off.
+     - ``make xtalk-LEVEL``, with its correlation table against sign-off's 20 worst endpoints
+   * - T3
+     - Raising the top's hold margin for the failing class pads every short path and overflows global routing in the spine middles.
+     - serious
+     - Only the nets of paths that miss hold with the term are repaired; the global hold margin stays at 5 ps.
+     - top hold at FF in the margin check; hold cells and overflow in the run record
+   * - T4
+     - Each level's figure holds the other side of a boundary path at its budget, so a boundary path can pass both levels and miss flat.
+     - serious
+     - The margin is also taken flat, with the term acting on both levels' nets, and each boundary class is given with the sum of both levels' deltas beside it.
+     - ``make xtalk-flat-TOP``
+   * - T5
+     - Spacing and shield rules were priced at a cut of spine A, where the router does not run short.
+     - serious
+     - Each rule is judged by its global-route overflow, which must be 0 before detailed routing of a release layout.
+     - global-route overflow in each run of the record
+   * - T6
+     - Single changes priced against the top's 0.18 points of drop budget can add up past it, and a tile change counts sixteen times.
+     - minor
+     - A running budget in the record.
+     - top drop at sign-off
+   * - T7
+     - The generic make rules find a level's limits by its name, and release 2.1's levels have no limits file of their own.
+     - minor
+     - Make rules take a level's limits from ``LIMITS_level`` where its make file sets one, so 2.1's levels read release 2.0's locked files.
+     - CI on a clean clone (early run and floorplan check of the 2.1 tile)
+   * - T8
+     - The plan cited 17,000 buffers for the tool's crosstalk repair on the whole top, where the project's record gives 44,565 and 35,436 gcell edges over capacity.
+     - minor
+     - The tool's crosstalk buffering stays off, and the routed hold repair acts on named nets only.
+     - none needed
+   * - T9
+     - The register port's write address crosses from ``axi_clk`` to ``core_clk`` and is timed to the next core edge, so its budget is one core period.
+     - minor
+     - The class table gives it as a core path.
+     - class table of the first release 2.1 record

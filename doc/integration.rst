@@ -5,6 +5,27 @@ The slice ``sdm_slice`` is a hard block, and the chip carries 60 of them for one
 
 Both levels are routed and signed off. The figures below come from the release layouts (runs/index.rst, release 1.0), and each names the run that made it. Anything not measured is said so. Release 2.0 differs where its section says.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 laid out again against crosstalk, at the same 800 ps. Its ports, pins, pin order, outline, M9 supply straps, port budgets, scan chains, register map and latency are those of release 2.0, and the top's sign-off run checks the first five against release 1.0's routed top. Its tile (``sdm_tile_1250_si``) is release 2.0's tile layout unchanged (final DEF 6fe80222), and its top (``sdm_slice_1250_si``) is release 2.0's with 202 hold cells added after routing on the nets of the paths that miss hold once switching neighbours are counted. The clock trees are release 2.0's, and so is the balance point: from the flat timing check on release 2.1's layouts (``make slice-si-checks``), the insertion delays from the clock pins are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sinks
+     - SS least / mean / most (ps)
+     - FF least / mean / most (ps)
+   * - ``core_clk``, the top's 4,863 registers and macro clocks
+     - 416.0 / 438.6 / 473.8
+     - 249.0 / 263.7 / 287.3
+   * - ``core_clk``, the 16 tiles' registers
+     - 411.5 / 428.6 / 448.7
+     - 246.2 / 257.9 / 272.1
+
+The chip balances its own registers against the block at about 430 ps (SS) and 259 ps (FF), the mean over all 41,343 ``core_clk`` registers, as for release 2.0. Power, drop and the hand-off views are given in the release notes. Release 2.1 does not meet the crosstalk margin of its specification in setup at the top: the table bus into the tiles and the register port's write address lose up to 240 ps to switching neighbours, where sign-off leaves them about 100 ps (runs/release_2_1.rst). A chip that signs off with crosstalk must take that into account.
+
 Release 2.0
 -----------
 

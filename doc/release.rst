@@ -1,6 +1,19 @@
 Turquoise-SDM release notes
 ===========================
 
+Release 2.1
+-----------
+
+Release 2.1 is in progress and not released. It is release 2.0 laid out again against crosstalk at 800 ps, with release 2.0's function, netlists before layout, ports, pins, pin order, outline, M9 supply straps, fences, clock structure, scan chains, latency and locked limits (``make tile-si-gds``, ``make slice-si-gds``). Its tile is release 2.0's layout, which meets the crosstalk margin at its own level (+7.8 ps setup at SS, +7.6 ps hold at FF). Its top is release 2.0's until routing, after which hold is repaired with the layout tool's delay for switching neighbours on the 302 nets of the paths that miss hold and on no other, with 202 hold cells. The layouts are those of commit 1d98113 (tile 6fe80222, top a16b4204).
+
+.. code-block:: text
+
+   SIGNOFF PASS sdm_tile_1250_si: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sdm_tile_1250_si: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdm_slice_1250_si: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top keeps release 2.0's sign-off figures (setup +0.3 ps at SS, drop 2.02% on VDD, 256.51 mW against 256.43 mW) with hold at FF from +4.4 to +6.2 ps. It misses the crosstalk margin: setup -239.7 ps at SS on the table bus into the tiles, and hold -0.5 ps at two table macro write enables, against -13.6 ps on release 2.0. The rules tried and their results are in runs/release_2_1.rst. The project's checks and the hand-off views of both levels (``make tile-si-checks``, ``make slice-si-checks``, ``make views-si-check``, with their bad inputs) pass with release 2.0's figures. The top's run with the release bars and ``make signoff`` from a clean clone of a release 2.1 commit are still to be made.
+
 Release 2.0
 -----------
 

@@ -675,6 +675,32 @@ What stays
 
 The clock insertion delay can differ from release 1.x's, and the integration notes give the balance point of release 2.0.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with crosstalk designed out of its layouts. It keeps release 2.0's function, netlists before layout, ports, pins, pin order, outlines, M9 supply straps, floorplan fences, clock structure, scan chains, latency and locked limits, and lays both levels out again with rules for the long nets. Its two levels are signed off as ``sdm_tile_1250_si`` and ``sdm_slice_1250_si``, whose configurations include release 2.0's locked limits unchanged. Release 2.1 has its own flow, build and hook folders, so nothing that releases 1.0, 1.1 and 2.0 read changes, and their final DEFs keep their checksums.
+
+Crosstalk margin
+~~~~~~~~~~~~~~~~
+
+Sign-off times the extracted layout without crosstalk. The crosstalk margin is the project's own figure for what switching neighbours take from each endpoint:
+
+- The delta of an endpoint is the layout tool's slack with its delay for switching neighbours off less its slack with that delay on. Both timings run in one session on sign-off's own extraction of the layout at that corner, with the level's constraints read after the parasitics and the tool's own margins on late data left out. Inputs of a gate that share a net are timed one by one, as sign-off times them.
+- The margin of an endpoint is its sign-off slack in ``func`` less its delta, setup at SS and hold at FF.
+- The figure stands only where the session's timing without the term agrees with sign-off. Over the 20 endpoints with the least sign-off slack, the two may differ by at most 5 ps.
+- The target is a margin of at least 0 ps on every endpoint of each level, and on every endpoint of the flat hierarchy.
+
+The flat margin is taken in one session with both levels' netlists and sign-off parasitics, each tile's read at its instance path, timed without and with the term. The term acts on the tiles' nets in that session. For each boundary class of the tile (``tbl_*``, ``res_*`` and the ``cfg_*`` groups), the flat margin is given beside a bound: the flat slack without the term less the sum of the top's and the tile's own delta at the tile pin that the path crosses. A class passes only if both are at least 0 ps.
+
+``make xtalk-LEVEL`` gives a level's figure with its correlation table and the failing endpoints sorted into net classes, and ``make xtalk-flat-TOP`` the flat one. Each check fails on a missing report, an unparsed line or an endpoint without a delta (``make xtalk-bad``, ``make xtalk-flat-bad``).
+
+Rules
+~~~~~
+
+On release 2.0's top, 30 endpoints missed hold at FF by up to 13.6 ps with the neighbours' term: the register port's inputs, the table macros' write enables and read addresses, and a few scan inputs of the centre, all short paths with 6 to 35 ps of delta. Release 2.1's top therefore repairs hold after routing with the term on, on the nets of the paths to the endpoints that miss the 5 ps hold margin and on no other net, so that no passing endpoint is padded and the global margin stays at 5 ps. The repair makes no setup change.
+
+For setup, the classes of the first record are the table bus into the tiles (5,229 endpoints, worst -239.7 ps), the register port's write address and data to the point ports (an ``axi_clk`` to ``core_clk`` path with one core period, 773 ps after uncertainty), the spine stage buses, ``cfg_*`` into the tiles, the tile results into the spine merges and the core reset. Their worst stages are weak drivers (SDFHx1, BUFx2, INVx1, AO332x1) on nets of 20 to 65 um with 40 to 65% of their capacitance to neighbours, where the term adds 30 to 80 ps a stage, against 7 to 12 ps at the bus trees' BUFx8 and BUFx12f. Three rules were tried: repair on the term from the clock tree on, drive 8 on every repeater of the table bus chains kept from later repair, and a free track beside every table bus net. None came near the target, and none is part of release 2.1's layout. Release 2.1 therefore does not meet the setup margin at the top.
+
 RTL freeze
 ----------
 

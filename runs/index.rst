@@ -316,3 +316,53 @@ Each row is one run that decided something. Figures are at SS with 5% derates an
      - 0
      - 0 markers
      - 7,641.6
+   * - Release 2.1: rules tried at the top, run 1 (repair on the neighbours' delay)
+     - top
+     - uncommitted, before d00e2db
+     - global route; stopped (setup with the delay -99.8 ps)
+     - -99.8 (with the delay)
+     - not taken
+     - not taken
+     - 10
+     - not run
+     - not taken
+   * - Release 2.1: rules tried at the top, run 3 (table bus spacing)
+     - top
+     - uncommitted, before d00e2db
+     - routed
+     - -263.5 (with the delay, flow's extraction)
+     - not taken
+     - not taken
+     - 11
+     - 0 markers
+     - not taken
+   * - Release 2.1: tile, sign-off run 1 (record)
+     - tile
+     - d00e2db
+     - whole sign-off, record written, SIGNOFF PASS
+     - +44.7
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0 markers
+     - 2,967.0
+   * - Release 2.1: top, sign-off run 1 (record)
+     - top
+     - 1d98113
+     - whole sign-off, frozen, levels, record written, SIGNOFF PASS; crosstalk margin setup -239.7, hold -0.5
+     - +0.3
+     - 0
+     - +6.2 at FF
+     - 9
+     - 0 markers
+     - 7,662.5
+   * - Release 2.1: tile, sign-off run 2 (release bars)
+     - tile
+     - f977a03
+     - whole sign-off with the release bars, record 17 of 17, SIGNOFF PASS
+     - +44.7
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0 markers
+     - 2,967.0

@@ -12,6 +12,37 @@ The design has two levels: `sdm_tile` (16 constellation points with their distan
 Status
 ------
 
+**Release 2.1: crosstalk at the 1.25 GHz grade, in progress and not released; release 2.0 stays the current part of that grade.** Release 2.1 is release 2.0 laid out again against crosstalk, with the same function, netlists, ports, pins, outline, M9 straps, fences, clock structure, scan chains, latency and locked limits, in its own flow, build and hook folders ([flow/sdm_tile_1250_si](flow/sdm_tile_1250_si), [flow/sdm_slice_1250_si](flow/sdm_slice_1250_si), [tools/hooks_si](tools/hooks_si)). Its figures come from the layouts of commit 1d98113 (tile DEF 6fe80222, release 2.0's; top DEF a16b4204), which later commits leave unchanged ([runs/release_2_1.rst](runs/release_2_1.rst)). The crosstalk margin of the specification (sign-off's slack less the layout tool's delay for switching neighbours, on sign-off's parasitics, `make xtalk-LEVEL` and `make xtalk-flat-TOP`) is met by the tiles and missed by the top:
+
+| Target | Required | Release 2.1 | Run |
+|---|---|---|---|
+| Crosstalk margin, tile | at least 0 ps, setup at SS and hold at FF, every endpoint in `func` | +7.8 ps, +7.6 ps | `make xtalk-sdm_tile_1250_si` |
+| Crosstalk margin, top | the same | setup -239.7 ps (6,535 ends, the table bus into the tiles first), hold -0.5 ps (2 ends at the table macros' write enables) | `make xtalk-sdm_slice_1250_si` on top run 1 |
+| Crosstalk margin, flat | the same, by boundary class | setup missed in every class but `cfg_we` (`tbl_data` -203.8 ps flat, -240.5 ps bound), hold met in every class | `make xtalk-flat-sdm_slice_1250_si` |
+| Setup and hold, both levels | met at 800 ps, 5% OCV, SS and FF | tile +44.7 / +7.9 ps, top +0.3 / +6.2 ps | tile runs 1 and 2, top run 1 |
+| Flat timing, skew | met; skew at most 100 ps (aim 30 ps at the boundary) | +3.9 ps at SS, +6.6 ps at FF; skew 62.2 / 41.2 ps (54.6 / 38.0 ps at the boundary, aim missed) | `make slice-si-checks` |
+| Throughput, latency, pass-through | 2 symbols per cycle; 14 and 2 cycles | 2.000, 14, 2 on the RTL and the netlist | sign-off bench; `make slice-si-checks` |
+| SLVT | at most 28% per level and for the slice | tile 25.6%, top 15.5% of 63,747, slice 24.0% of 405,251 | `make tile-si-checks`, `make slice-si-checks` |
+| Static drop (estimate) | tile 0.8%, top 2.2% per rail | tile 0.47%; top 2.02% VDD, 1.80% VSS | sign-off runs |
+| Utilization, channels, layers | 56% start, at most 62% routed, 12 um, M1 to M6 / M7 | 56.02%, 61.56%; 11.772 / 11.880 um; routing checks pass | checks; sign-off |
+| Outline, pins, straps | those of release 1.x | frozen items pass | top run 1 |
+| Equivalence, quantizers, scan, reset | as for release 2.0 | equiv and rtl pass; 524,288 pairs; 32 chains; reset check passes | sign-off; `make slice-si-checks` |
+| Power (estimate) | recorded, against 2.0's 256.4 mW | 256.51 mW (+0.08 mW for 202 hold cells) | top run 1 |
+
+The tile is release 2.0's layout, since it meets the margin at its own level; the top adds a hold repair after routing, with the neighbours' delay on, on the 302 nets of the paths that miss hold and on no other. Three rules for setup (repair on the neighbours' delay, drive of the table bus chains, a spacing rule on the table bus) each missed the setup margin by far, and the attempts and what limits them are in the record. The sign-off runs:
+
+    SIGNOFF PASS sdm_tile_1250_si: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sdm_tile_1250_si: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sdm_slice_1250_si: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Closed for release 2.1 so far:
+
+- Release 2.1's levels, configurations on release 2.0's locked limits (make rules take a level's limits from `LIMITS_level`), hooks and steps, with nothing that releases 1.0, 1.1 and 2.0 read changed: with every 2.1 rule off, the 2.1 top flow gives release 2.0's DEF f5f3ad69 exactly, and `make release-checksums` holds all five released DEFs (review rows T1 to T9 in [doc/design_review.rst](doc/design_review.rst)).
+- The crosstalk margin check with its correlation table against sign-off (within 0.3 ps over the 20 worst ends of every level) and its bad inputs, on releases 2.0 and 1.1 and on 2.1, per level and flat, with the net classes of the failing ends.
+- The project's checks, bad inputs and hand-off views of both 2.1 levels pass as release 2.0's do.
+- `make signoff` now rebuilds every release's layouts, holds releases 1.0, 1.1 and 2.0 to their checksums, and signs off the current part of each grade (1.1 and 2.1) with the checks and the margin; `make signoff-all` runs every release's sign-off.
+- CI adds the function checks of both 2.1 configurations, with coverage and mutants moved to them, and the 2.1 tile's flow through placement with its proof, early run and floorplan check.
+
 **Release 2.0: the 1.25 GHz speed grade, both levels signed off at 800 ps; releases 1.0 and 1.1 as before.** Release 2.0 is commit 209a100, from whose clean clone `make signoff SIGNOFF_FLAGS=--release` passed for all three releases in 4 hours 17 minutes; later commits make the 2.0 tile's floorplan check read release 2.0's own limits and change documents, which no layout or sign-off run reads. Its layouts are those of commit 6d854fd, which later commits leave unchanged: a clean clone of cbb26bc rebuilt them to the same final DEFs (tile 6fe80222, top f5f3ad69) and rebuilt releases 1.0 and 1.1 to theirs. Release 2.0 has release 1.1's function, ports, 14-cycle latency, register map, outline, pins, pin order and M9 supply straps, so it drops into the same chip floorplan at 2.5 G symbols/s. It is built from release 1.1's sources with no RTL change, in build folders, constraints and settings of its own ([flow/sdm_tile_1250](flow/sdm_tile_1250), [flow/sdm_slice_1250](flow/sdm_slice_1250), `constraints/*_1250.sdc`). The tile closes by Vt: its repair before the clock tree keeps to LVT, and SLVT comes in from the tree's repair on ([runs/tile_1250_closure.rst](runs/tile_1250_closure.rst)). The top runs release 1.x's scripts unchanged ([runs/release_2_0.rst](runs/release_2_0.rst)).
 
 Each level's first whole run wrote its figures to [runs/signoff.csv](runs/signoff.csv), and the second, with the release bars, found them:
@@ -91,6 +122,15 @@ Closed in release 1.1:
 Open items
 ----------
 
+Release 2.1:
+
+- The top's crosstalk margin in setup: -239.7 ps at SS on the table bus into the tiles, also the register port's write address to the point ports, the spine stage buses and `cfg_*` into the tiles. Repair on the neighbours' delay, drive and spacing rules each missed it; the table bus's 512 bits per spine leave one register rank through equal trees of about nine stages, and the layout tool adds the neighbours' delay at every weak stage ([runs/release_2_1.rst](runs/release_2_1.rst)). Listed in [signoff/pending](signoff/pending).
+- The top's crosstalk margin in hold: -0.5 ps at `u_table[5].u_macro/wen_in` and one more end, where the routed hold repair reached +2.5 ps on the flow's extraction. Listed in signoff/pending.
+- The flat margin misses setup in every boundary class but `cfg_we`, and ends inside the tiles read -39.2 ps flat at SS where the tile's own figure is +7.8 ps.
+- Global routing of the top ends with 9 gcell edges over capacity before detailed routing, as in release 2.0, where release 2.1 asks for none.
+- The top's sign-off run with the release bars has not been made, and neither has `make signoff` from a clean clone of a 2.1 commit.
+- Release 1.1's margin is recorded (top setup -184.6 ps, hold -13.2 ps; tile +10.8 and +6.9 ps); no fix to 1.x is planned in this release.
+
 Release 2.0:
 
 - The top's setup slack at SS is +0.3 ps, on the reset path from `core_rst_n` to the gain registers (flat timing +3.9 ps). The specification asked for this path to be about 20 ps shorter than in release 1.x, and it is, with nothing to spare. An earlier layout of the same top, with run 2's tile, had +30.6 ps there in a sign-off slack run.
@@ -107,7 +147,7 @@ All releases:
 - The table macro has only a typical Liberty and no layout in the kit, so its timing, power and drop are estimates in every release.
 - Release 1.1's flat hold at FF reads +1.7 ps on the ECO's layout against +2.0 ps on release 1.0's, on the same input path (`dfb_in[365]`), whose net the ECO did not change. Input budgets count from the registers' mean clock arrival, and the clock nets' extracted loads moved slightly beside rerouted wires, which we take to be the cause without having traced it further ([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)).
 
-Open items of the sign-off command stand in [signoff/pending](signoff/pending), which is empty.
+[signoff/pending](signoff/pending) lists the two crosstalk margins of the 2.1 top as the project's own rows; no item of the sign-off command is pending.
 
 Building and testing
 --------------------
@@ -123,10 +163,12 @@ It runs every step even when one before failed, prints each step's time, and end
 | `sdm_tile` (release 1.x) | lock, design and bench under the sign-off command; the flow through placement with its equivalence proof, early sign-off run and floorplan check (with its bad input); the tile's own checks on the routed tile and the tile's own bench, each with its bad input |
 | `sdm_slice` (release 1.0) | lock, design and bench; synthesis with its early sign-off run; the four-state reset check on the RTL and the synthesized top, the drop run's source points and the exhaustive quantizer run on the RTL, each with its bad input |
 | `sdm_slice_eco` (release 1.1) | lock, design and bench on the patched sources; the patched bench on release 1.0's RTL, which must fail; the patched reset check on the patched RTL with its two bad inputs |
-| `sdm_tile_1250` (release 2.0) | lock, design, bench, coverage and mutants; the flow through placement with its equivalence proof, early sign-off run and floorplan check |
-| `sdm_slice_1250` (release 2.0) | lock, design, bench, coverage and mutants; synthesis on the 2.0 tile's views with its early sign-off run |
+| `sdm_tile_1250` (release 2.0) | lock, design and bench; the flow through placement with its equivalence proof, early sign-off run and floorplan check |
+| `sdm_slice_1250` (release 2.0) | lock, design and bench; synthesis on the 2.0 tile's views with its early sign-off run |
+| `sdm_tile_1250_si` (release 2.1) | lock, design, bench, coverage and mutants; the flow through placement with its equivalence proof, early sign-off run and floorplan check |
+| `sdm_slice_1250_si` (release 2.1) | lock, design, bench, coverage and mutants |
 
-Coverage and mutants run for release 2.0's configurations only, whose sources are release 1.1's. A clean clone of commit e2b8624 with an empty HOME passed all 22 steps in 1,061 s (17 min 41 s) here on 8 threads, beside a whole sign-off run of the 2.0 top. Its longest steps were the function checks of the three tops side by side (393 s), the tile's flow to placement with its proof (113 s), the 2.0 top's early run with the 2.0 tile's flow and views (116 s), and the function checks of the two tiles after the tops (129 s). Commit 32f96e0 runs all five configurations' function checks side by side in one step. A clean clone of b4ef7ca then passed all 20 steps in 825 s (13 min 45 s) on an otherwise idle machine, of which the function checks took 384 s, the tile's flow to placement 86 s, the tile's checks 80 s, the 2.0 tile's flow with its proof 75 s and the 2.0 top's early run 83 s. CI's own log is kept only for a failed run, so the 1,490 s of its run of 76cb8e8 could not be traced to a step; its run of fa092cc, the last to land, took 731 s. A clean clone of 9b161bd passed all 20 steps in 1,082 s here at the lowest priority beside the clean-clone `make signoff`.
+Coverage and mutants run for release 2.1's configurations only, whose sources are release 1.1's. A clean clone of 1d98113 passed all 21 steps in 1,688 s here at the lowest priority beside a whole sign-off run of the 2.1 top; its function checks took 781 s. Before it, coverage and mutants ran for release 2.0's configurations. A clean clone of commit e2b8624 with an empty HOME passed all 22 steps in 1,061 s (17 min 41 s) here on 8 threads, beside a whole sign-off run of the 2.0 top. Its longest steps were the function checks of the three tops side by side (393 s), the tile's flow to placement with its proof (113 s), the 2.0 top's early run with the 2.0 tile's flow and views (116 s), and the function checks of the two tiles after the tops (129 s). Commit 32f96e0 runs all five configurations' function checks side by side in one step. A clean clone of b4ef7ca then passed all 20 steps in 825 s (13 min 45 s) on an otherwise idle machine, of which the function checks took 384 s, the tile's flow to placement 86 s, the tile's checks 80 s, the 2.0 tile's flow with its proof 75 s and the 2.0 top's early run 83 s. CI's own log is kept only for a failed run, so the 1,490 s of its run of 76cb8e8 could not be traced to a step; its run of fa092cc, the last to land, took 731 s. A clean clone of 9b161bd passed all 20 steps in 1,082 s here at the lowest priority beside the clean-clone `make signoff`.
 
 Other targets:
 
@@ -135,13 +177,18 @@ Other targets:
 | `make tile`, `make slice-gds` | the tile (to GDS, views and checks) and the top (to GDS) |
 | `make tile-signoff`, `make slice-signoff` | each level's sign-off run; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make slice-checks`, `make slice-checks-bad` | the top-level checks and their bad inputs |
-| `make signoff` | all three releases from the RTL to GDS, their five sign-off runs, all the project's checks and the release checksum step |
+| `make signoff` | every release from the RTL to GDS, the checksums of releases 1.0, 1.1 and 2.0, and the sign-off runs, project checks and crosstalk margin of releases 1.1 and 2.1 |
+| `make signoff-all` | every release's layouts and all seven sign-off runs in turn |
 | `make tile-1250-gds`, `make slice-1250-gds` | release 2.0's tile and top to GDS in `build/sdm_tile_1250` and `build/sdm_slice_1250` |
 | `make tile-1250-signoff`, `make slice-1250-signoff` | release 2.0's sign-off runs; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make tile-1250-checks`, `make slice-1250-checks` (and `-bad`) | release 2.0's project checks and their bad inputs |
 | `make views-1250`, `make views-1250-check`, `make views-1250-check-bad` | release 2.0's hand-off views of both levels in `build/views_1250/`, read back |
 | `make tile-1250-crosstalk`, `make slice-1250-crosstalk` | the layout tool's crosstalk estimate of release 2.0's final layouts |
-| `make release-checksums` (and `-bad`) | release 1.0's and 1.1's final DEFs held to their released checksums |
+| `make release-checksums` (and `-bad`) | the final DEFs of releases 1.0, 1.1 and 2.0 held to their released checksums |
+| `make tile-si-gds`, `make slice-si-gds` | release 2.1's tile and top to GDS in `build/sdm_tile_1250_si` and `build/sdm_slice_1250_si` |
+| `make tile-si-signoff`, `make slice-si-signoff` (and `-record`) | release 2.1's sign-off runs |
+| `make tile-si-checks`, `make slice-si-checks` (and `-bad`), `make views-si`, `make views-si-check` | release 2.1's project checks and hand-off views |
+| `make xtalk-LEVEL`, `make xtalk-flat-TOP`, `make xtalk-bad`, `make xtalk-flat-bad` | the crosstalk margin of a routed level and of a top with its tile, and their bad inputs |
 | `make eco-src`, `make eco-gds` | the patched sources of release 1.1 in `build/eco/src`, and its layout, reference netlist and GDS in `build/sdm_slice_eco` |
 | `make eco-signoff` | release 1.1's sign-off run; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make eco-checks`, `make eco-checks-bad`, `make eco-check-frozen`, `make eco-bench`, `make eco-bench-bad` | release 1.1's project checks and their bad inputs |
