@@ -197,7 +197,7 @@ The release 2.1 tile is release 2.0's layout: its flow is release 2.0's under re
      - 15.5%, 24.0%
      - 15.5% of 63,747, 24.0% of 405,251
 
-The drop budget of the top (0.18 points below 2.2%) is unspent: the 202 hold cells add 0.08 mW and move neither rail's drop by 0.01 point. The routed hold repair aimed at 5 ps on the flow's extraction and reached +2.5 ps there, but on sign-off's extraction the write enable of table macro 5 reads -0.5 ps, and one more end is under 0 ps: one repair with a larger margin on the same named nets, judged on sign-off's parasitics, is the next step.
+The drop budget of the top (0.18 points below 2.2%) is unspent: the 202 hold cells add 0.08 mW and move neither rail's drop by 0.01 point. The routed hold repair aimed at 5 ps on the flow's extraction and reached +2.5 ps there, but on sign-off's extraction the write enable of table macro 5 reads -0.5 ps, and one more end is under 0 ps: one repair with a larger margin on the same named nets, judged on sign-off's parasitics, was tried in a scratch clone of 6402339: with a routed hold margin of 12 ps the repair named 1,479 nets and reached +3.1 ps on the flow's extraction, and a sign-off ``--only slack`` run on that layout gave -0.4 ps at the same end, so the margin does not reach it. That path, from the register port to the macro's write enable, is the next to read.
 
 The project's checks on the release 2.1 layouts (``make tile-si-checks``, ``make slice-si-checks``, their bad inputs and the views' read-back) pass, with release 2.0's figures: flat setup +3.9 ps at SS and hold +6.6 ps at FF, every driver annotated; skew 62.2 and 41.2 ps (54.6 and 38.0 ps at the tile boundary, aim 30 ps missed); channels 11.772 and 11.880 um; 32 scan chains shifted; the reset check and all 524,288 quantizer pairs on the netlist; 2.000 symbols per cycle with latencies 14 and 2.
 

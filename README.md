@@ -125,7 +125,7 @@ Open items
 Release 2.1:
 
 - The top's crosstalk margin in setup: -239.7 ps at SS on the table bus into the tiles, also the register port's write address to the point ports, the spine stage buses and `cfg_*` into the tiles. Repair on the neighbours' delay, drive and spacing rules each missed it; the table bus's 512 bits per spine leave one register rank through equal trees of about nine stages, and the layout tool adds the neighbours' delay at every weak stage ([runs/release_2_1.rst](runs/release_2_1.rst)). Listed in [signoff/pending](signoff/pending).
-- The top's crosstalk margin in hold: -0.5 ps at `u_table[5].u_macro/wen_in` and one more end, where the routed hold repair reached +2.5 ps on the flow's extraction. Listed in signoff/pending.
+- The top's crosstalk margin in hold: -0.5 ps at `u_table[5].u_macro/wen_in` and one more end, where the routed hold repair reached +2.5 ps on the flow's extraction; a trial with a 12 ps repair margin left it at -0.4 ps. Listed in signoff/pending.
 - The flat margin misses setup in every boundary class but `cfg_we`, and ends inside the tiles read -39.2 ps flat at SS where the tile's own figure is +7.8 ps.
 - Global routing of the top ends with 9 gcell edges over capacity before detailed routing, as in release 2.0, where release 2.1 asks for none.
 - The top's sign-off run with the release bars has not been made, and neither has `make signoff` from a clean clone of a 2.1 commit.
