@@ -68,14 +68,20 @@ if {$mode eq "shift"} {
 }
 
 # POINT WRITE AND READ
-# The cfg inputs come from the top's point-write registers in the north part of the vertical
-# spine, up to 300 um from the farthest tile (about 290 ps). The tile keeps 412 ps for the
-# slot decode and for the cfg_wdata tree to its 320 point registers. The decode ends at the
-# clock gates, whose clock comes some 60 ps before the registers' mean, so it gets the larger
-# share.
-# cfg_rdata crosses up to 300 um of spine and a 16-way read select before the top registers
-# it (about 350 ps), and the tile keeps 362 ps from its own read register. The cfg inputs are
-# fanned out to all 16 tiles from one place, so they get the table bus's 40 ps for hold.
+# The cfg inputs come from the point-write registers of the tile's spine half. Each spine half
+# has its own copy, fenced in that spine beside the vertical spine, and drives its four tiles
+# through the bus buffers of that half, up to about 200 um to the far end of an outer tile's pin
+# edge. The 450 ps were set for an earlier plan's 300 um, and the flat timing check measures
+# what is left at the boundary. The tile keeps 412 ps for the slot decode and for the cfg_wdata
+# tree to its 320 point registers. The decode ends at the clock gates, whose clock comes some 60
+# ps before the registers' mean, so it gets the larger share.
+# cfg_rdata goes to the same copy, up to about 200 um, where a 4-way select among the spine
+# half's tiles feeds its read register; the configuration picks one of the four halves a cycle
+# later. The 500 ps were set for an earlier plan's 300 um and 16-way select, and the tile keeps
+# 362 ps from its own read register.
+# The 40 ps for hold on the cfg inputs is not a wire length: the nearest tiles stand next to
+# their write registers. The top's hold repair pads any cfg path that arrives earlier than the
+# tile's timing view asks, and the flat timing check times hold across both levels.
 set config_inputs [get_ports {cfg_we cfg_addr[*] cfg_wdata[*] cfg_wstrb[*]}]
 set config_outputs [get_ports {cfg_rdata[*]}]
 set_input_delay {*}$outside -min 40 $config_inputs
@@ -89,7 +95,10 @@ if {$mode eq "shift"} {
 }
 
 # RESULTS
-# res_data feeds two merge levels in the spine before the stage 9 register, about 600 ps.
+# res_data feeds one merge in the spine, the first of its column, between that column's two
+# tiles, before the stage 9 register; the second merge has a stage of its own (stage 10). The
+# 600 ps were set for two merges there; the specification estimates one with its wires at
+# about 350 ps.
 set result_outputs [get_ports {res_data[*]}]
 set_output_delay {*}$outside -min 0 $result_outputs
 if {$mode eq "shift"} {

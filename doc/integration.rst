@@ -175,6 +175,7 @@ Both resets are synchronous and active low, ``core_rst_n`` to ``core_clk`` and `
 
 - Each reset may be asserted alone. The other domain carries on, as doc/interface.rst describes.
 - Both are needed after power-up. The core reset sets the page, gains, shifts and the valid pipeline, and the AXI reset sets the slave to idle.
+- The block keeps no record of a core reset once it has ended: a reset that falls on no access's executing edge refuses nothing, and STATUS bit 1 shows only a reset in progress. The chip must therefore tell firmware of each core reset, so that firmware starts its update again.
 - ``axi_rst_n`` gates ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` without a register. The chip's timing must include these paths from pin to pin, 445 ps in and 890 ps out within one ``axi_clk`` cycle. The locked limits give ``axi_rst_n`` this 445 ps budget in an entry of its own.
 
 
@@ -324,7 +325,7 @@ The block has full scan with two modes. In ``func``, ``scan_en`` is low. In ``sh
 - The scan flops have only an inverted output, so a chain inverts its data at every flop; the project's scan check shifts 256 bits through each chain of the routed netlist and gets them back bit for bit.
 - The 101 ``axi_clk`` registers form a segment of one chain, behind a lockup latch on ``core_clk`` and before one on ``axi_clk``, each open while its clock is low.
 - ``scan_en`` reaches the 4,964 scan inputs of the top's flops and the tiles' own ``scan_en`` pins through its input buffer and the buffers that repair put on its net, and the clock gates have it on their test enables, so every gated clock runs during shift.
-- The table macros are not on the chains.
+- The table macros are not on the chains, but a shift can write their rows: ``scan_en`` opens the eight write clock gates, and each macro's write enable, address and data come from flops that carry scan data. The table rows are therefore unknown after a shift, as are the POINT registers, which are on the chains, and firmware writes both again.
 
 
 Firmware

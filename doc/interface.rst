@@ -192,7 +192,7 @@ The register port signals:
      - 1, 1
      -
 
-There are no prot signals. ``axi_bresp``, ``axi_rresp`` and ``axi_rdata`` are registered and hold the last response until the next one is set. An AXI reset clears the two response codes and leaves ``axi_rdata`` as it is.
+There are no prot signals. ``axi_bresp``, ``axi_rresp`` and ``axi_rdata`` come from registers and are defined only while ``axi_bvalid`` or ``axi_rvalid`` is high.
 
 
 Sample stream
@@ -606,6 +606,6 @@ A channel estimate update runs as follows. Each step waits for the response of t
 #. Write CTRL with PAGE = I. Samples captured from the issue edge of this write on use the new estimate.
 #. After the B of that write, page A is idle and may be rewritten for the next estimate.
 
-If any response is SLVERR, a core reset may have returned the active page to 0 (STATUS bit 1 shows a reset in progress), and the update starts again from step 1.
+If any response is SLVERR, a core reset may have returned the active page to 0 (STATUS bit 1 shows a reset in progress), and the update starts again from step 1. A core reset leaves no record once it has ended, so the update sees only a reset that falls on the executing edge of one of its accesses; one between two accesses returns the page, gains and shift while every response stays OKAY. After any core reset, firmware starts the update again from step 1.
 
-After power-up, POINT registers and both table pages are unknown. Firmware writes all 256 POINT registers and the rows, gains and shift of page 1, and then swaps to page 1. The LLRs of samples taken before that are unknown. A point map can also be rewritten during traffic, with the timing above.
+After power-up or a scan shift, POINT registers and both table pages are unknown. Firmware writes all 256 POINT registers and the rows, gains and shift of page 1, and then swaps to page 1. The LLRs of samples taken before that are unknown. A point map can also be rewritten during traffic, with the timing above.

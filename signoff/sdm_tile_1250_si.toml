@@ -27,13 +27,13 @@ input_ns = [0.04, 0.55]    # stage 4 register of the top, about 250 um away
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.04, 0.45]    # point-write registers in the north of the vertical spine
-output_ns = [0.0, 0.5]     # read select across the tiles before the top's register
+input_ns = [0.04, 0.45]    # point-write registers of the spine half, up to 200 um away
+output_ns = [0.0, 0.5]     # 4-way select of the spine half into its read register
 
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [0.0, 0.6]     # two merge levels in the spine before stage 9
+output_ns = [0.0, 0.6]     # one merge in the spine before stage 9
 
 [[timing.port]]
 name = "scan_*"
