@@ -12,7 +12,7 @@ The design has two levels: `sdm_tile` (16 constellation points with their distan
 Status
 ------
 
-**Release 2.1: crosstalk at the 1.25 GHz grade, in progress and not released; release 2.0 stays the current part of that grade.** Release 2.1 is release 2.0 laid out again against crosstalk, with the same function, netlists, ports, pins, outline, M9 straps, fences, clock structure, scan chains, latency and locked limits, in its own flow, build and hook folders ([flow/sdm_tile_1250_si](flow/sdm_tile_1250_si), [flow/sdm_slice_1250_si](flow/sdm_slice_1250_si), [tools/hooks_si](tools/hooks_si)). Its figures come from the layouts of commit 1d98113 (tile DEF 6fe80222, release 2.0's; top DEF a16b4204), which later commits leave unchanged ([runs/release_2_1.rst](runs/release_2_1.rst)). The crosstalk margin of the specification (sign-off's slack less the layout tool's delay for switching neighbours, on sign-off's parasitics, `make xtalk-LEVEL` and `make xtalk-flat-TOP`) is met by the tiles and missed by the top:
+**Release 2.1: crosstalk at the 1.25 GHz grade, not released, its work paused at the figures below; release 2.0 stays the current part of that grade.** Release 2.1 is release 2.0 laid out again against crosstalk, with the same function, netlists, ports, pins, outline, M9 straps, fences, clock structure, scan chains, latency and locked limits, in its own flow, build and hook folders ([flow/sdm_tile_1250_si](flow/sdm_tile_1250_si), [flow/sdm_slice_1250_si](flow/sdm_slice_1250_si), [tools/hooks_si](tools/hooks_si)). Its figures come from the layouts of commit 1d98113 (tile DEF 6fe80222, release 2.0's; top DEF a16b4204), which later commits leave unchanged ([runs/release_2_1.rst](runs/release_2_1.rst)). The crosstalk margin of the specification (sign-off's slack less the layout tool's delay for switching neighbours, on sign-off's parasitics, `make xtalk-LEVEL` and `make xtalk-flat-TOP`) is met by the tiles and missed by the top:
 
 | Target | Required | Release 2.1 | Run |
 |---|---|---|---|
@@ -118,6 +118,12 @@ Closed in release 1.1:
 - Equivalence of the ECO's netlist: equiv against release 1.0's synthesized netlist with the same edit proves every point, rtl against the patched RTL passes (37 quantizer points on random cycles, as in 1.0), and the exhaustive quantizer run passes on the ECO's netlist.
 - Two sign-off excerpts of release 1.0 no longer quote a folder outside the repository, and the picture above is 800 px wide.
 - Each bad-input check of the tile's floorplan, utilization, Vt mix and clock, of the top's bench figures and of the ECO's frozen list now requires the FAIL line that its bad input is written to cause, where it took any FAIL line before; each was seen to fail with a wrong pattern or on a passing log, and the clean-clone run's logs hold the expected lines.
+
+Documents for every release, closed since release 2.1's records (no layout, sign-off run or value changed):
+
+- The interface document defines `axi_bresp`, `axi_rresp` and `axi_rdata` only while their valid is high, says in the firmware sequence that a core reset leaves no record once it has ended, so that firmware starts an update again after any core reset, and that a scan shift leaves the POINT registers and both table pages unknown.
+- The integration notes ask the chip to tell firmware of each core reset, and say that a shift can write the table rows, since `scan_en` opens the table write clock gates and the write enables, addresses and data come from scan flops.
+- The comments on the tile's port budgets, in both tile constraint files and the three tile sign-off configurations, derive them from the top as built: a point port in each spine half, one merge before stage 9, and the `cfg` hold budget held by the top's hold repair and the flat timing check. The hand-off SDC takes the new text when the views are next built.
 
 Open items
 ----------
