@@ -174,7 +174,7 @@ It runs every step even when one before failed, prints each step's time, and end
 | `sdm_tile_1250_si` (release 2.1) | lock, design, bench, coverage and mutants; the flow through placement with its equivalence proof, early sign-off run and floorplan check |
 | `sdm_slice_1250_si` (release 2.1) | lock, design, bench, coverage and mutants |
 
-Coverage and mutants run for release 2.1's configurations only, whose sources are release 1.1's. A clean clone of 1d98113 passed all 21 steps in 1,688 s here at the lowest priority beside a whole sign-off run of the 2.1 top (function checks 781 s), and a clean clone of 5311652 passed all 21 in 1,143 s beside one layout run of the top (function checks 410 s). Before it, coverage and mutants ran for release 2.0's configurations. A clean clone of commit e2b8624 with an empty HOME passed all 22 steps in 1,061 s (17 min 41 s) here on 8 threads, beside a whole sign-off run of the 2.0 top. Its longest steps were the function checks of the three tops side by side (393 s), the tile's flow to placement with its proof (113 s), the 2.0 top's early run with the 2.0 tile's flow and views (116 s), and the function checks of the two tiles after the tops (129 s). Commit 32f96e0 runs all five configurations' function checks side by side in one step. A clean clone of b4ef7ca then passed all 20 steps in 825 s (13 min 45 s) on an otherwise idle machine, of which the function checks took 384 s, the tile's flow to placement 86 s, the tile's checks 80 s, the 2.0 tile's flow with its proof 75 s and the 2.0 top's early run 83 s. CI's own log is kept only for a failed run, so the 1,490 s of its run of 76cb8e8 could not be traced to a step; its run of fa092cc, the last to land, took 731 s. A clean clone of 9b161bd passed all 20 steps in 1,082 s here at the lowest priority beside the clean-clone `make signoff`.
+Coverage and mutants run for release 2.1's configurations only, whose sources are release 1.1's. A clean clone of ab30217 passed all 21 steps in 1,107 s on an otherwise idle machine. A clean clone of 1d98113 passed all 21 steps in 1,688 s here at the lowest priority beside a whole sign-off run of the 2.1 top (function checks 781 s), and a clean clone of 5311652 passed all 21 in 1,143 s beside one layout run of the top (function checks 410 s). Before it, coverage and mutants ran for release 2.0's configurations. A clean clone of commit e2b8624 with an empty HOME passed all 22 steps in 1,061 s (17 min 41 s) here on 8 threads, beside a whole sign-off run of the 2.0 top. Its longest steps were the function checks of the three tops side by side (393 s), the tile's flow to placement with its proof (113 s), the 2.0 top's early run with the 2.0 tile's flow and views (116 s), and the function checks of the two tiles after the tops (129 s). Commit 32f96e0 runs all five configurations' function checks side by side in one step. A clean clone of b4ef7ca then passed all 20 steps in 825 s (13 min 45 s) on an otherwise idle machine, of which the function checks took 384 s, the tile's flow to placement 86 s, the tile's checks 80 s, the 2.0 tile's flow with its proof 75 s and the 2.0 top's early run 83 s. CI's own log is kept only for a failed run, so the 1,490 s of its run of 76cb8e8 could not be traced to a step; its run of fa092cc, the last to land, took 731 s. A clean clone of 9b161bd passed all 20 steps in 1,082 s here at the lowest priority beside the clean-clone `make signoff`.
 
 Other targets:
 
