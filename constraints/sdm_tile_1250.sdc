@@ -75,8 +75,8 @@ if {$mode eq "shift"} {
 # through the bus buffers of that half, up to about 200 um to the far end of an outer tile's pin
 # edge. The 450 ps were set for an earlier plan's 300 um, and the flat timing check measures
 # what is left at the boundary. The tile keeps 323 ps for the slot decode and for the cfg_wdata
-# tree to its 320 point registers. The decode ends at the clock gates, whose clock comes some 60
-# ps before the registers' mean, so it gets the larger share.
+# tree to its 320 point registers. The decode ends at the clock gates, whose clock comes some
+# 60 ps before the registers' mean, so it gets the larger share.
 # cfg_rdata goes to the same copy, up to about 200 um, where a 4-way select among the spine
 # half's tiles feeds its read register; the configuration picks one of the four halves a cycle
 # later. The 500 ps were set for an earlier plan's 300 um and 16-way select, and the tile keeps
@@ -99,8 +99,8 @@ if {$mode eq "shift"} {
 # RESULTS
 # res_data feeds one merge in the spine, the first of its column, between that column's two
 # tiles, before the stage 9 register; the second merge has a stage of its own (stage 10). The
-# 600 ps were set for two merges there; the specification estimates one with its wires at
-# about 350 ps.
+# 600 ps were set for two merges there; one merge with its wires takes about 350 ps
+# (specification, Pipeline).
 set result_outputs [get_ports {res_data[*]}]
 set_output_delay {*}$outside -min 0 $result_outputs
 if {$mode eq "shift"} {
